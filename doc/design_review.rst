@@ -1,0 +1,159 @@
+Orchha-MARB design review
+=========================
+
+The plan was reviewed before design work began, by working concrete cases
+through it. Every fault that could be shown with a failing case is listed
+below with its fix. Rows 1 to 15 come from the review of the plan and rows 16
+to 19 from a second review. Where a later row changed an earlier fix, the
+earlier row gives the fix as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Single-beat reads with ``dn_arready`` high. A freed downstream entry
+       reaches the grant loop four cycles after the grant, and only two
+       registers hold requests, so grants come at half the rate.
+     - serious
+     - AR and AW issue FIFOs of six entries at the south edge, bypassed when
+       empty, with their free entries counted in the hub.
+     - ``grant_rate`` run, ``FIGURE grants_per_cycle`` at least 1.0
+   * - 2
+     - dsp0 has reads A and B of ID 1 and C of ID 2, returned B, A, C. With
+       B's backlog served first, C's first beat leaves 13 cycles after it
+       arrived, against a limit of 6.
+     - serious
+     - A due beat written in the previous cycle takes the read port first,
+       and the backlog uses the free cycles.
+     - ``order`` run, this sequence, with the 6-cycle check on every beat
+   * - 3
+     - A head waits longer than half the range of a free-running time stamp.
+       The modular compare then calls it the youngest, and later requests of
+       its priority win.
+     - serious
+     - Per-entry ages that start at 0 and stop at 63, with rotation among
+       equal ages.
+     - ``age`` run, a head held for over 2,000 cycles behind a full class
+   * - 4
+     - ``rst_n`` pulses in mid-traffic while the NoC runs on. Stale R beats
+       come back on reused IDs, a half-sent W burst takes the next write's
+       beats, and a stale completion wraps a class count.
+     - serious
+     - ``rst_n`` is the ARESETn of all seven AXI interfaces, so the masters
+       and the NoC port are reset with the block.
+     - ``core_reset`` run, with the master and NoC models reset by ``rst_n``
+   * - 5
+     - A ring access is in flight when one reset pulses alone. The core side
+       replays the last access or loses the new one while the ring reports
+       it done.
+     - serious
+     - Each side sees the other's synchronized reset state. An access that
+       meets a reset completes once or returns status ``10``.
+     - ``core_reset``, ``ring_reset`` and ``both_resets`` runs, in each cycle
+       of a transfer, from a random start state
+   * - 6
+     - ``rst_n`` falls just after an edge while ``cam0_awready`` and
+       ``cam0_awvalid`` are high. The synchronously reset ready is still high
+       at the next edge, so the master completes a transfer that is dropped.
+     - serious
+     - Every ready and valid output passes one AND gate with the
+       asynchronously asserted reset.
+     - ``core_reset`` and ``ring_reset`` runs, resets at random phases with
+       handshakes pending
+   * - 7
+     - An exclusive read leaves as ARID ``{port, 00, slot}`` and its
+       exclusive write as AWID ``{port, id}``. The NoC's monitor cannot pair
+       them, so the write always fails and the master retries forever.
+     - serious
+     - No lock signals on any port. Exclusive access is not supported, as the
+       interface document states.
+     - none needed, the ports carry no lock signal
+   * - 8
+     - With the bounding box as the die, utilization is counted over the
+       whole square, or the L runs at 69% when 52% is applied to the square,
+       and the abstract covers the display partition.
+     - serious
+     - The die is the L outline, with utilization measured over the L. The
+       fallback blocks the notch and draws it in the LEF.
+     - floorplan check in CI, utilization over the L at 52%
+   * - 9
+     - The die is sized from plain flop areas, and the scan swap then raises
+       starting utilization from 52% to about 57%.
+     - serious
+     - The L is sized with every flop at its scan flop's area.
+     - floorplan check in CI, run after the scan swap
+   * - 10
+     - One queue alone is accepted at edge a, popped at a+3, and accepts again
+       at a+5, so it gives 0.8 grants a cycle at depth 4 and 0.4 at depth 2.
+     - minor
+     - The rate of one queue is ``QUEUE_DEPTH / 5``, and one grant a cycle
+       needs several busy queues, as the specification states.
+     - ``grant_rate`` run, which names how many queues it drives
+   * - 11
+     - A 42 um camera band holds a 33.6 um macro with 8.4 um to spare, and a
+       pair of macros facing one way hides one pin edge.
+     - minor
+     - Staggered pairs, buses over the macros on M5 to M7, and a 5 um
+       pin-access gap in front of each pin edge.
+     - floorplan check in CI (macro orientation and keep-outs) and the
+       placement picture
+   * - 12
+     - The port budgets left out OCV and insertion. Display has about 650 ps
+       inside the block, not 729 ps.
+     - minor
+     - The budget formula counts 5% OCV, insertion and port skew.
+     - budget table of the specification, checked by sign-off timing from the
+       first placed run
+   * - 13
+     - Two completions a cycle through two register stages let a class count
+       read four transactions high, not two.
+     - minor
+     - None beyond stating four, because it only delays a grant.
+     - none needed
+   * - 14
+     - A class change that waits for its queue to have nothing outstanding
+       never applies under constant traffic.
+     - minor
+     - The queue gets no grants while it drains for a class change.
+     - ``classes`` run, a change in mid-traffic
+   * - 15
+     - A master that sends its AW but holds back its W beats blocks the W
+       channel for every port behind it.
+     - minor
+     - An AW is granted only once its whole burst is in the port's 8-beat
+       write buffer (see row 18).
+     - ``writes`` run, one slow W master with traffic on the other ports
+   * - 16
+     - A steady stream of fresh due beats on one port takes the read port
+       every cycle, and a due backlog of another ID waits without limit.
+     - serious
+     - After a due backlog beat has waited 32 cycles the port enters read
+       hold, and its reads are not granted until the backlog has drained.
+     - ``order`` run, a fresh stream against a backlog
+   * - 17
+     - The pressure rule had no direction, but a display buffer is in danger
+       when nearly empty and a camera buffer when nearly full.
+     - serious
+     - Display ports are under pressure when ``fill <= threshold``, camera
+       ports when ``fill >= threshold``.
+     - ``priority`` run, each side of the threshold on both kinds of port
+   * - 18
+     - With only the first W beat required, a master that stalls after that
+       beat holds the W channel and blocks every port's writes.
+     - serious
+     - An 8-beat write buffer per port, and an AW is granted only once its
+       whole burst is buffered.
+     - ``writes`` run, a master that stalls after its first beat
+   * - 19
+     - The ring port had no ready, so it could not refuse bytes while its
+       station was in reset, and those bytes were lost.
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` on the ring port.
+       ``ring_in_ready`` is low while the station is in reset.
+     - ``ring_reset`` run, bytes offered to the station in reset
