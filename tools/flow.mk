@@ -1,0 +1,180 @@
+# Synthesis, floorplan and placement of marb, included by the Makefile.
+# gatesyn synthesizes, laypnr runs the stages of OpenROAD-flow-scripts with
+# the settings and hooks in flow/, and eqcheck proves the placed netlist.
+
+FLOW_HOME ?= /opt/orfs/flow
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+PYTHON ?= python3
+FLOW_THREADS ?= 8
+
+FLOW_BUILD := build/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/marb/base
+DEF_DIR := $(FLOW_BUILD)/def
+CHECK_DIR := $(FLOW_BUILD)/checks
+
+# RTL in compile order: design.json's list once it exists, else the package
+# first and every other unit after it.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+RTL_FILES := rtl/marb_pkg.sv $(filter-out rtl/marb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Cells the layout may not use. The platform's list is replaced here, since
+# DFFHQx4 has no scan twin and the scan flops must stay resizable.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
+FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+	flow/pdn.tcl flow/scan_swap.tcl constraints/marb_func.sdc
+
+.PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks eqcheck early-signoff \
+	check-floorplan check-floorplan-bad timing-reports flow-clean
+
+# Synthesis
+synth: $(SYNTH_DIR)/marb.v
+
+$(SYNTH_DIR)/marb.v: $(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc
+	@mkdir -p $(SYNTH_DIR)
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/marb_func.sdc \
+		$(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+# The outline that gives 52% utilization for the present netlist
+.PHONY: outline
+outline: $(SYNTH_DIR)/marb.v
+	$(PYTHON) flow/check_floorplan.py outline $<
+
+# Floorplan: pins, scan swap, macros, taps and grid
+floorplan: $(DEF_DIR)/2_floorplan.def
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(FLOORPLAN_INPUTS)
+	@mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	cp $(SYNTH_DIR)/marb.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/marb_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global placement, then the scan chains
+global-place: $(DEF_DIR)/3_3_place_gp.def
+
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair, detailed placement and timing repair at the slow corner
+place: $(DEF_DIR)/3_6_place_repair_timing.def
+
+$(ORFS_RESULTS)/3_5_place_dp.odb: $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(ORFS_RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_6_place_repair_timing
+
+# A DEF of each stage, for signoff and the floorplan check
+$(DEF_DIR)/%.def: $(ORFS_RESULTS)/%.odb flow/write_def.tcl
+	@mkdir -p $(DEF_DIR)
+	MARB_ODB=$< MARB_DEF=$@ MARB_VERILOG=$(@:.def=.v) $(LAYPNR) -exit flow/write_def.tcl \
+		> $(@:.def=.log) 2>&1 || (tail -20 $(@:.def=.log); exit 1)
+
+flow-defs: $(DEF_DIR)/2_floorplan.def $(DEF_DIR)/3_3_place_gp.def \
+	$(DEF_DIR)/3_5_place_dp.def $(DEF_DIR)/3_6_place_repair_timing.def
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/orfs $(DEF_DIR) $(CHECK_DIR)
+
+# Timing reports of the placed design: the specification's budgets, and the
+# downstream budget of the ECO
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+REPORT_DIR := $(FLOW_BUILD)/reports
+
+.PHONY: timing-reports
+timing-reports: $(REPORT_DIR)/place_func.rpt $(REPORT_DIR)/place_eco.rpt
+
+$(REPORT_DIR)/place_func.rpt: $(ORFS_RESULTS)/3_6_place_repair_timing.odb flow/report_timing.tcl
+	@mkdir -p $(REPORT_DIR)
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $@ 2>&1
+
+$(REPORT_DIR)/place_eco.rpt: $(ORFS_RESULTS)/3_6_place_repair_timing.odb flow/report_timing.tcl
+	@mkdir -p $(REPORT_DIR)
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $@ 2>&1
+
+# Continuous integration: the flow through placement, then its checks
+PLACED := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+PLACED_DEF := $(DEF_DIR)/3_6_place_repair_timing.def
+
+ci-flow: ci-checks eqcheck early-signoff check-floorplan check-floorplan-bad
+
+# Names that match nothing show as warnings while the SDC is read.
+ci-checks: $(PLACED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(PLACED) MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ci_checks.tcl > $(CHECK_DIR)/ci_checks.log 2>&1 \
+		|| (grep "CI" $(CHECK_DIR)/ci_checks.log; exit 1)
+	@awk '/^CI: reading/ {on = 1; next} /^CI: read / {on = 0} on && /WARNING|Warning/ {print; bad = 1} \
+		END {exit bad}' $(CHECK_DIR)/ci_checks.log
+	@grep "CI:" $(CHECK_DIR)/ci_checks.log
+
+# Equivalence of the placed netlist, scan included, with the RTL. eqcheck
+# refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down. The scan outputs, which
+# layout rewires, are taken off both sides, and scan_en is held at 0.
+EQ_DIR = $(shell realpath -m build)/flow/eqcheck
+EQ_LIBS = $(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
+
+eqcheck: $(FLOW_BUILD)/eqcheck/equivalent
+
+$(FLOW_BUILD)/eqcheck/equivalent: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top marb $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	$(PYTHON) tools/eq_netlist.py $(PLACED_DEF:.def=.v) $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	@grep -o "Verdict: [A-Z]*" $(EQ_DIR)/run.log
+	touch $@
+
+early-signoff: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/marb.toml --early $(PLACED_DEF)
+
+check-floorplan: $(DEF_DIR)/2_floorplan.def $(PLACED_DEF)
+	$(PYTHON) flow/check_floorplan.py floorplan $(DEF_DIR)/2_floorplan.def
+	$(PYTHON) flow/check_floorplan.py placed $(PLACED_DEF)
+
+# The check must fail on a pin moved to the wrong edge.
+check-floorplan-bad: tests/cases/bad_pin_edge.def
+	@mkdir -p $(CHECK_DIR)
+	@if $(PYTHON) flow/check_floorplan.py floorplan $< --only pins > $(CHECK_DIR)/bad_pin_edge.log; then \
+		echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi
+	@grep -q "dn_awvalid" $(CHECK_DIR)/bad_pin_edge.log && echo "the floorplan check fails on a pin on the wrong edge, as it should"
+
+tests/cases/bad_pin_edge.def: tests/cases/bad_pin_edge.py
+	$(PYTHON) $<
+
+# Picture of the placed design, drawn by openroad since laypnr draws none
+.PHONY: picture
+picture: $(REPORT_DIR)/placed.png
+
+$(REPORT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	MARB_DEF=$(PLACED_DEF) MARB_PNG=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
