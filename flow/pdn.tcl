@@ -1,0 +1,37 @@
+# Power grid
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that the
+# bumps feed. M7 is left to signals but for the vias up to M8.
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Mesh
+# VDD and VSS alternate every 12.5 um, so each rail has a strap every 25 um
+# and the bumps of each rail, 50 um apart, land on its own straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# Vias
+# The default cut arrays break the V6 spacing and the M8 to M9 cut rules of
+# the kit, so both stacks get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Register files
+# Their supply pins are M4 rails, joined by the M5 straps that cross them.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+    -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid register_files -layers {M4 M5}
