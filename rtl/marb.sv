@@ -2,7 +2,7 @@
 module marb
   import marb_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   // clocks, resets and test
   input  logic           clk,

@@ -20,8 +20,10 @@ module marb_reset_sync (
     end
   end
 
-  // the tester drives the reset pin directly in scan mode
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // Scan mode bypass. The second stage is cleared while the pin is low, so
+  // this is the pin itself in scan mode. A multiplexer here was built with a
+  // consensus term that tied the raw pin to every flop in functional mode.
+  assign rst_sync_n = stage2 | (scan_mode & rst_n);
   assign rst = !rst_sync_n;
 
 endmodule
