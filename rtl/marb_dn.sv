@@ -205,7 +205,7 @@ module marb_dn
       else if (w_issue)
         beat <= beat + 3'd1;
       land_used <= land_used + LAND_COUNT_W'(w_issue) - LAND_COUNT_W'(w_leave);
-      w_pop     <= NPORT'(w_issue) << head_port;
+      w_pop     <= w_issue ? NPORT'(1) << head_port : '0;
     end
   end
 
@@ -240,7 +240,7 @@ module marb_dn
   assign dn_wvalid = w_head_valid && rst_sync_n;
   assign dn_wdata  = w_head.data;
   assign dn_wstrb  = w_head.strb;
-  assign dn_wlast  = w_head.last;
+  assign dn_wlast  = w_head.last && w_head_valid;
   assign w_leave   = dn_wvalid && dn_wready;
 
   // AW credit

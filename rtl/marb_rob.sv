@@ -448,6 +448,6 @@ module marb_rob
   assign rid    = stage[0].id;
   assign rdata  = stage[0].data;
   assign rresp  = stage[0].resp;
-  assign rlast  = stage[0].last;
+  assign rlast  = stage[0].last && stage_valid[0];
 
 endmodule
