@@ -45,7 +45,16 @@
   ],
   "bench": {
     "top": "marb_tb",
-    "files": [],
+    "files": [
+      "tb/cells/ICGx1_ASAP7_75t_R.v",
+      "model/marb_ref_pkg.sv",
+      "tb/marb_tb_pkg.sv",
+      "tb/marb_tb_master.sv",
+      "tb/marb_tb_noc.sv",
+      "tb/marb_tb_ring.sv",
+      "tb/marb_tb_monitor.sv",
+      "tb/marb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -62,7 +71,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=ring"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/marb_ref_pkg.sv",

@@ -13,6 +13,14 @@ package marb_ref_pkg;
   localparam int READ_RETURN_LIMIT = 6;
   localparam int REQUEST_LIMIT = 5;
 
+  // Arrays that hold queues, or objects with queues, are sized to a power of
+  // two. With any other size the simulator empties an element's queue on
+  // pop_front or delete through a variable index. For the same reason of
+  // simulator faults, a test of a handle against null always stands alone
+  // in its condition.
+  localparam int PORT_ENTRIES = 8;
+  localparam int CLASS_ENTRIES = 4;
+
   localparam logic [15:0] VERSION = 16'h0100;
 
   localparam logic [1:0] STATUS_DONE = 2'b00;
@@ -386,7 +394,7 @@ package marb_ref_pkg;
     bit window[QUEUES];
     int limit_low[CLASSES];
     int limit_high[CLASSES];
-    longint completions[CLASSES][$];
+    longint completions[CLASS_ENTRIES][$];
 
     function void reset(marb_registers registers);
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
@@ -515,6 +523,10 @@ package marb_ref_pkg;
     longint hold_clear_at = -1000;
     longint hold_certain_since = -1;
     longint hold_grant_check[$];
+    int hold_certain_cycles;
+    int longest_due_wait;
+    int oldest_any;
+    marb_write retired[$];
 
     function new(int port);
       this.port = port;
@@ -570,7 +582,9 @@ package marb_ref_pkg;
 
     function void retire_writes();
       while (writes.size() > 0 && writes[0].b_dn >= 0 && writes[0].dn_w_done >= 0 && !b_pending(writes[0])) begin
-        void'(writes.pop_front());
+        retired.push_back(writes.pop_front());
+        if (retired.size() > 512)
+          void'(retired.pop_front());
         aw_index--;
         w_index--;
       end
@@ -613,30 +627,29 @@ package marb_ref_pkg;
 
     // Backlog and read hold, once per cycle after the cycle's transfers
     function void update_backlog(longint cycle);
-      int waited;
-      int oldest_any = 0;
+      int waits[$];
+      bit counted[$];
+      oldest_any = 0;
       backlog_count = 0;
       due_count = 0;
       oldest_due_wait = 0;
-      foreach (active[index])
-        if (is_due_head(active[index]))
-          due_count += active[index].data.size() - active[index].sent;
       foreach (active[index]) begin
-        marb_read read = active[index];
-        if (!is_due_head(read))
-          continue;
-        waited = int'(cycle - due_since(read));
-        if (waited <= READ_RETURN_LIMIT)
-          continue;
-        backlog_count++;
-        if (waited > oldest_any)
-          oldest_any = waited;
-        // A stalled rready leaves up to a few beats waiting in the output
-        // stage, where the port need not count them, so only a long queue
-        // of due beats makes the hold certain then.
-        if (waited > oldest_due_wait && (rready_low_last < due_since(read) || due_count >= 8))
-          oldest_due_wait = waited;
+        waits.push_back(due_head_wait(active[index], cycle));
+        due_count += due_beats(active[index]);
       end
+      // A stalled rready leaves up to a few beats waiting in the output
+      // stage, where the port need not count them, so only a long queue of
+      // due beats makes the hold certain then.
+      foreach (active[index])
+        counted.push_back(rready_low_last < cycle - waits[index] || due_count >= 8);
+      foreach (waits[index])
+        if (waits[index] > READ_RETURN_LIMIT) begin
+          backlog_count++;
+          oldest_any = (waits[index] > oldest_any) ? waits[index] : oldest_any;
+          if (counted[index])
+            oldest_due_wait = (waits[index] > oldest_due_wait) ? waits[index] : oldest_due_wait;
+        end
+      longest_due_wait = (oldest_any > longest_due_wait) ? oldest_any : longest_due_wait;
       if (oldest_any >= 20)
         hold_armed = 1;
       if (hold_armed && backlog_count == 0) begin
@@ -647,6 +660,19 @@ package marb_ref_pkg;
         hold_certain_since = cycle;
       if (backlog_count == 0)
         hold_certain_since = -1;
+      if (hold_certain_since >= 0)
+        hold_certain_cycles++;
+    endfunction
+
+    // Cycles that the next beat of a read has been due, or -1 when it is not due
+    function int due_head_wait(marb_read read, longint cycle);
+      if (!is_due_head(read))
+        return -1;
+      return int'(cycle - due_since(read));
+    endfunction
+
+    function int due_beats(marb_read read);
+      return is_due_head(read) ? read.data.size() - read.sent : 0;
     endfunction
 
     function bit is_due_head(marb_read read);
@@ -661,10 +687,11 @@ package marb_ref_pkg;
     marb_registers registers_next;
     bit register_write_open;
     marb_classes classes;
-    marb_port_model ports[PORTS];
+    marb_port_model ports[PORT_ENTRIES];
     marb_write dn_aw_order[$];
     marb_dn_burst dn_w_bursts[$];
     marb_dn_burst dn_w_current;
+    longint last_dn_w = -1000;
     string errors[$];
 
     // per-cycle view of each port, for the arbitration check
@@ -689,6 +716,8 @@ package marb_ref_pkg;
     int read_latency_checks;
     int late_read_beats;
     int late_requests;
+    bit log_grants;
+    marb_request grant_log[$];
 
     function new();
       registers = new();
@@ -768,7 +797,9 @@ package marb_ref_pkg;
       for (int port = 0; port < PORTS; port++)
         if (!ports[port].reads_done() || !ports[port].writes_done())
           return 0;
-      return dn_aw_order.size() == 0 && dn_w_bursts.size() == 0 && dn_w_current == null;
+      if (dn_w_current != null)
+        return 0;
+      return dn_aw_order.size() == 0 && dn_w_bursts.size() == 0;
     endfunction
 
     function string open_summary();
@@ -949,9 +980,9 @@ package marb_ref_pkg;
       if (arid[5:4] !== 2'b00)
         error($sformatf("dn AR ARID %03h for %s: bits 5:4 must be 0", arid, read.image()));
       if (!read.qos_allowed(qos))
-        error($sformatf("dn AR QoS %0d for %s (QoS %0d, pressure %s, urgent QoS seen %04h)", qos, read.image(),
-                        read.qos, read.pressure_on_seen ? (read.pressure_off_seen ? "changing" : "on") : "off",
-                        read.urgent_seen));
+        error($sformatf("dn AR QoS %0d for %s taken at cycle %0d (QoS %0d, pressure %s, urgent QoS seen %04h)", qos,
+                        read.image(), read.accepted, read.qos,
+                        read.pressure_on_seen ? (read.pressure_off_seen ? "changing" : "on") : "off", read.urgent_seen));
       if (model.slot_read[slot] != null)
         error($sformatf("dn AR ARID %03h for %s reuses slot %0d, still held by %s", arid, read.image(), slot,
                         model.slot_read[slot].image()));
@@ -966,12 +997,17 @@ package marb_ref_pkg;
       read.slot = slot;
       model.active.push_back(read);
       model.last_read_issue = cycle;
-      if (model.hold_certain_since >= 0 && cycle >= model.hold_certain_since + HEAD_SETTLE)
+      // Beats that wait in the R output stage behind a stalled rready are not
+      // backlog to the port, so the check holds only with rready high
+      if (model.hold_certain_since >= 0 && cycle >= model.hold_certain_since + HEAD_SETTLE
+          && model.rready_low_last < model.hold_certain_since - 40)
         model.hold_grant_check.push_back(cycle);
       problem = classes.grant(read);
       if (problem != "")
         error(problem);
       check_arbitration(read);
+      if (log_grants)
+        grant_log.push_back(read);
       reads_issued++;
     endfunction
 
@@ -998,9 +1034,9 @@ package marb_ref_pkg;
                         awid, address, len, size, burst, cache, prot, write.image(), write.size, write.burst,
                         write.cache, write.prot));
       if (!write.qos_allowed(qos))
-        error($sformatf("dn AW QoS %0d for %s (QoS %0d, pressure %s, urgent QoS seen %04h)", qos, write.image(),
-                        write.qos, write.pressure_on_seen ? (write.pressure_off_seen ? "changing" : "on") : "off",
-                        write.urgent_seen));
+        error($sformatf("dn AW QoS %0d for %s taken at cycle %0d (QoS %0d, pressure %s, urgent QoS seen %04h)", qos,
+                        write.image(), write.accepted, write.qos,
+                        write.pressure_on_seen ? (write.pressure_off_seen ? "changing" : "on") : "off", write.urgent_seen));
       if (write.w_done < 0 || write.w_done >= cycle)
         error($sformatf("dn AW for %s before its last W beat was taken upstream", write.image()));
       if (write.deadline >= 0 && cycle > write.deadline)
@@ -1019,11 +1055,14 @@ package marb_ref_pkg;
       if (problem != "")
         error(problem);
       check_arbitration(write);
+      if (log_grants)
+        grant_log.push_back(write);
       match_dn_w();
       writes_issued++;
     endfunction
 
     function void dn_w(logic [127:0] data, logic [15:0] strb, logic last);
+      last_dn_w = cycle;
       if (dn_w_current == null)
         dn_w_current = new();
       dn_w_current.data.push_back(data);
@@ -1062,7 +1101,11 @@ package marb_ref_pkg;
       marb_read read;
       marb_tracked_beat entry;
       int beat;
-      if (port >= PORTS || ports[port].slot_read[slot] == null) begin
+      if (port >= PORTS) begin
+        error($sformatf("bench: dn R with RID %03h, which is not outstanding", rid));
+        return;
+      end
+      if (ports[port].slot_read[slot] == null) begin
         error($sformatf("bench: dn R with RID %03h, which is not outstanding", rid));
         return;
       end
@@ -1094,6 +1137,10 @@ package marb_ref_pkg;
         return;
       end
       write = ports[port].writes_by_id[id].pop_front();
+      if (write == null) begin
+        error($sformatf("bench: dn B with BID %03h found no write record (%0d left)", bid, ports[port].writes_by_id[id].size()));
+        return;
+      end
       write.bresp = resp;
       write.b_dn = cycle;
       ports[port].b_expected.push_back(write);
@@ -1134,6 +1181,12 @@ package marb_ref_pkg;
         void'($cast(write, head));
         if (write.w_done < 0 || write.w_done > cycle - CREDIT_LAG)
           return 0;
+        // the AW issue path frees its entries only as W bursts leave, so
+        // the W channel must have been idle for a while
+        if (dn_w_current != null)
+          return 0;
+        if (dn_aw_order.size() > 0 || cycle - last_dn_w < CREDIT_LAG)
+          return 0;
         return model.writes_open + model.recent_b_taken(cycle) + CHANNEL_SKEW < WRITES_PER_PORT;
       end
       return model.slots_in_use() + model.recent_frees(cycle) + CHANNEL_SKEW < SLOTS && !model.hold_possible(cycle);
@@ -1151,40 +1204,21 @@ package marb_ref_pkg;
         return;
       arbitration_checks++;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        marb_port_model model = ports[queue / 2];
-        marb_request head;
+        marb_request head = waiting_head(queue, winner);
         int head_priority;
-        bit ahead;
-        if (queue == winner.queue())
-          continue;
-        if (queue % 2) begin
-          if (model.aw_waiting.size() == 0)
-            continue;
-          head = model.aw_waiting[0];
-          if (cycle - model.last_write_issue < 3)
-            continue;
-        end else begin
-          if (model.ar_waiting.size() == 0)
-            continue;
-          head = model.ar_waiting[0];
-          if (cycle - model.last_read_issue < 3)
-            continue;
+        bit ahead = 0;
+        if (head != null) begin
+          if (head.accepted <= cycle - HEAD_SETTLE && single(priority_window(head.port, HEAD_SETTLE), head_priority)
+              && surely_eligible(head)) begin
+            ahead = head_priority > winner_priority;
+            if (head_priority == winner_priority && head.accepted + 3 < winner.accepted && cycle - winner.accepted <= 50)
+              ahead = 1;
+          end
         end
-        if (head.accepted > cycle - HEAD_SETTLE)
-          continue;
-        if (!single(priority_window(head.port, HEAD_SETTLE), head_priority))
-          continue;
-        if (!surely_eligible(head))
-          continue;
-        ahead = head_priority > winner_priority;
-        if (head_priority == winner_priority && head.accepted + 3 < winner.accepted && cycle - winner.accepted <= 50)
-          ahead = 1;
-        if (!ahead)
-          continue;
-        if (head.write == winner.write) begin
+        if (ahead && head.write == winner.write) begin
           error($sformatf("%s (priority %0d, accepted at %0d) granted while %s (priority %0d, accepted at %0d) waited eligible",
                           winner.image(), winner_priority, winner.accepted, head.image(), head_priority, head.accepted));
-        end else begin
+        end else if (ahead) begin
           pending_violation_loser.push_back(head);
           pending_violation_winner.push_back(winner);
           pending_violation_cycle.push_back(cycle);
@@ -1192,8 +1226,25 @@ package marb_ref_pkg;
       end
     endfunction
 
+    // The head of another queue that has waited there since before the
+    // winner's grant, or null
+    function marb_request waiting_head(int queue, marb_request winner);
+      marb_port_model model = ports[queue / 2];
+      if (queue == winner.queue())
+        return null;
+      if (queue % 2) begin
+        if (model.aw_waiting.size() == 0 || cycle - model.last_write_issue < 3)
+          return null;
+        return model.aw_waiting[0];
+      end
+      if (model.ar_waiting.size() == 0 || cycle - model.last_read_issue < 3)
+        return null;
+      return model.ar_waiting[0];
+    endfunction
+
     // Once per clk edge, after that edge's transfers
     function void cycle_end(logic [3:0] fill[PORTS], bit rready[PORTS], bit dn_ar_ready, bit dn_aw_ready);
+      bit scanning;
       if (!dn_ar_ready)
         dn_ar_ready_low_last = cycle;
       if (!dn_aw_ready)
@@ -1209,17 +1260,22 @@ package marb_ref_pkg;
         for (int age = 3; age > 0; age--)
           fill_history[port][age] = fill_history[port][age - 1];
         fill_history[port][0] = fill[port];
+        // While a PRESSURE write is in flight its fields may take effect at
+        // different cycles, so the pressure flag of one view can meet the
+        // urgent QoS of the other
         for (int age = 0; age < 4; age++) begin
           for (int view = 0; view < 2; view++) begin
             marb_registers set = view ? registers_next : registers;
-            if (set.under_pressure(port, fill_history[port][age])) begin
+            if (set.under_pressure(port, fill_history[port][age]))
               on_seen = 1;
-              urgent[set.urgent_qos(port)] = 1;
-            end else begin
+            else
               off_seen = 1;
-            end
             levels[set.priority_of(port, fill_history[port][age])] = 1;
           end
+        end
+        if (on_seen) begin
+          urgent[registers.urgent_qos(port)] = 1;
+          urgent[registers_next.urgent_qos(port)] = 1;
         end
         priority_history[port][int'(cycle % 16)] = levels;
         foreach (model.ar_waiting[index]) begin
@@ -1239,12 +1295,11 @@ package marb_ref_pkg;
         marb_port_model model = ports[port];
         foreach (model.ar_waiting[index]) begin
           marb_request request = model.ar_waiting[index];
-          if (request.deadline < 0)
-            continue;
-          if (!dn_ar_ready || (accepts_this_cycle > 1 && request.accepted == cycle)
-              || (accepts_this_cycle > 0 && request.accepted != cycle) || register_write_open)
+          if (request.deadline < 0) begin
+          end else if (!dn_ar_ready || (accepts_this_cycle > 1 && request.accepted == cycle)
+              || (accepts_this_cycle > 0 && request.accepted != cycle) || register_write_open) begin
             request.deadline = -1;
-          else if (cycle >= request.deadline) begin
+          end else if (cycle >= request.deadline) begin
             error($sformatf("%s not on dn_ar %0d cycles after its handshake with the block idle", request.image(),
                             cycle - request.accepted));
             request.deadline = -1;
@@ -1253,12 +1308,11 @@ package marb_ref_pkg;
         end
         foreach (model.aw_waiting[index]) begin
           marb_request request = model.aw_waiting[index];
-          if (request.deadline < 0)
-            continue;
-          if (!dn_aw_ready || (accepts_this_cycle > 1 && request.accepted == cycle)
-              || (accepts_this_cycle > 0 && request.accepted != cycle) || register_write_open)
+          if (request.deadline < 0) begin
+          end else if (!dn_aw_ready || (accepts_this_cycle > 1 && request.accepted == cycle)
+              || (accepts_this_cycle > 0 && request.accepted != cycle) || register_write_open) begin
             request.deadline = -1;
-          else if (cycle >= request.deadline) begin
+          end else if (cycle >= request.deadline) begin
             error($sformatf("%s not on dn_aw %0d cycles after its handshake with the block idle", request.image(),
                             cycle - request.accepted));
             request.deadline = -1;
@@ -1276,27 +1330,32 @@ package marb_ref_pkg;
           foreach (model.tracked_beats[index])
             if (model.tracked_beats[index].read.arrived[model.tracked_beats[index].beat] < cycle)
               model.tracked_beats[index].read.tracked[model.tracked_beats[index].beat] = 0;
+          // a beat that arrived at this edge is due only if its predecessor still is
+          foreach (model.tracked_beats[index]) begin
+            marb_tracked_beat entry = model.tracked_beats[index];
+            if (entry.read.arrived[entry.beat] == cycle)
+              entry.read.tracked[entry.beat] = model.predecessor_clear(entry.read, entry.beat);
+          end
         end
-        while (model.tracked_beats.size() > 0) begin
+        scanning = 1;
+        while (scanning && model.tracked_beats.size() > 0) begin
           marb_tracked_beat entry = model.tracked_beats[0];
           if (entry.read.sent > entry.beat || !entry.read.tracked[entry.beat]) begin
             void'(model.tracked_beats.pop_front());
-            continue;
-          end
-          if (cycle >= entry.read.arrived[entry.beat] + READ_RETURN_LIMIT) begin
+          end else if (cycle >= entry.read.arrived[entry.beat] + READ_RETURN_LIMIT) begin
             error($sformatf("%s R beat %0d of %s arrived on dn_r at cycle %0d, due, and was not taken by cycle %0d",
                             port_name(port), entry.beat, entry.read.image(), entry.read.arrived[entry.beat],
                             entry.read.arrived[entry.beat] + READ_RETURN_LIMIT));
             entry.read.tracked[entry.beat] = 0;
             void'(model.tracked_beats.pop_front());
             late_read_beats++;
-            continue;
+          end else begin
+            scanning = 0;
           end
-          break;
         end
         model.update_backlog(cycle);
         while (model.hold_grant_check.size() > 0) begin
-          if (model.backlog_count == 0) begin
+          if (model.backlog_count == 0 || model.rready_low_last >= model.hold_grant_check[0]) begin
             model.hold_grant_check.delete();
           end else if (cycle >= model.hold_grant_check[0] + 4) begin
             error($sformatf("%s read granted at cycle %0d in read hold: a due backlog beat had waited since cycle %0d",
