@@ -871,6 +871,165 @@ module marb_tb;
                      model.read_latency_checks - checks, checked_beats));
   endtask
 
+  task automatic wait_slots_in_use(int port_mask, int count, int timeout = 1000);
+    int waited = 0;
+    bit done = 0;
+    while (!done && waited < timeout) begin
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (port_mask[port] && model.ports[port].slots_in_use() != count)
+          done = 0;
+      if (!done) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (!done)
+      fail($sformatf("reorder slots in use did not settle at %0d", count));
+  endtask
+
+  int slot_pairs_covered = 0;
+
+  // Same-ID order between the two slots of each pair, on all six ports at
+  // once. The older read of each pair and a filler in its partner's slot are
+  // granted in slot order and held. The fillers then return, the younger
+  // reads take the freed slots, and their beats arrive while the older reads
+  // are still held by the NoC. Every ID is inverted by the given mask.
+  task automatic slot_pair_batch(int older_slot[8], int younger_slot[8], logic [7:0] tag_base, logic [5:0] flip);
+    int pair_of[SLOTS];
+    bit is_older[SLOTS];
+    int issued = model.reads_issued;
+    foreach (older_slot[pair]) begin
+      pair_of[older_slot[pair]] = pair;
+      is_older[older_slot[pair]] = 1;
+      pair_of[younger_slot[pair]] = pair;
+      is_older[younger_slot[pair]] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      noc.hold(tag_base + 8'(2 * port));
+      noc.hold(tag_base + 8'(2 * port + 1));
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int port = 0; port < PORTS; port++)
+        if (is_older[slot])
+          masters[port].read(6'(pair_of[slot]) ^ flip, random_address(tag_base + 8'(2 * port)), 1, 4'($urandom));
+        else
+          masters[port].read(6'(8 + pair_of[slot]) ^ flip, random_address(tag_base + 8'(2 * port + 1)), 1,
+                             4'($urandom));
+    wait_reads_issued(issued + PORTS * SLOTS);
+
+    // fillers out, younger reads in
+    for (int port = 0; port < PORTS; port++)
+      noc.release_tag(tag_base + 8'(2 * port + 1));
+    wait_slots_in_use(6'h3F, SLOTS / 2);
+    clocks(16);
+    issued = model.reads_issued;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (!is_older[slot])
+        for (int port = 0; port < PORTS; port++)
+          masters[port].read(6'(pair_of[slot]) ^ flip, random_address(), 1, 4'($urandom));
+    wait_reads_issued(issued + PORTS * SLOTS / 2);
+    clocks(24);
+
+    for (int port = 0; port < PORTS; port++)
+      foreach (older_slot[pair]) begin
+        marb_read older = model.ports[port].slot_read[older_slot[pair]];
+        marb_read younger = model.ports[port].slot_read[younger_slot[pair]];
+        if (older == null) begin
+        end else if (younger == null) begin
+        end else if (older.id == (6'(pair) ^ flip) && younger.id == (6'(pair) ^ flip) && younger.data.size() > 0)
+          slot_pairs_covered++;
+      end
+    for (int port = 0; port < PORTS; port++)
+      noc.release_tag(tag_base + 8'(2 * port));
+    wait_quiet();
+  endtask
+
+  // Every ordered pair of slots, by the circle method over 15 rounds in both
+  // directions. The second pass inverts every ID, so each ID bit meets the
+  // same-ID compare of each pair at both values.
+  task automatic slot_pairs();
+    int first[8];
+    int second[8];
+    noc_ordered(2);
+    slot_pairs_covered = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int direction = 0; direction < 2; direction++)
+        for (int round = 0; round < SLOTS - 1; round++) begin
+          first[0] = SLOTS - 1;
+          second[0] = round;
+          for (int step = 1; step < SLOTS / 2; step++) begin
+            first[step] = (round + step) % (SLOTS - 1);
+            second[step] = (round + SLOTS - 1 - step) % (SLOTS - 1);
+          end
+          if (direction == 0)
+            slot_pair_batch(first, second, 8'h40, pass ? 6'h3F : 6'h00);
+          else
+            slot_pair_batch(second, first, 8'h40, pass ? 6'h3F : 6'h00);
+        end
+    $display("order: same-ID order checked on %0d of %0d ordered slot pairs over the six ports, IDs and inverses",
+             slot_pairs_covered, 2 * PORTS * SLOTS * (SLOTS - 1));
+  endtask
+
+  int hold_slots_covered = 0;
+
+  // A fresh stream of ID 3 every cycle while the read of ID 2 in the given
+  // slot has a due backlog. A filler holds that slot until the rest are
+  // taken, so the backlog read is the last one granted into it.
+  task automatic hold_case(int port, int backlog_slot);
+    int first_slot = (backlog_slot == 0) ? 1 : 0;
+    int issued;
+    int certain = model.ports[port].hold_certain_cycles;
+    int waited;
+    marb_read backlog;
+    noc_ordered(1);
+    noc.hold(8'hC1);
+    noc.hold(8'hC2);
+    noc.hold(8'hC3);
+    noc.hold(8'hC4);
+    issued = model.reads_issued;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot == backlog_slot)
+        masters[port].read(6'd5, random_address(8'hC4), 1);
+      else if (slot == first_slot)
+        masters[port].read(6'd2, random_address(8'hC1), 8);
+      else
+        masters[port].read(6'd3, random_address(8'hC3), 8);
+    wait_reads_issued(issued + SLOTS);
+    noc.release_tag(8'hC4);
+    wait_slots_in_use(6'(1) << port, SLOTS - 1);
+    clocks(16);
+    issued = model.reads_issued;
+    masters[port].read(6'd2, random_address(8'hC2), 8);
+    wait_reads_issued(issued + 1);
+    backlog = model.ports[port].slot_read[backlog_slot];
+    if (backlog == null) begin
+    end else if (backlog.id == 6'd2)
+      hold_slots_covered++;
+
+    feeder_on = 1;
+    fork
+      read_feeder(port, 6'd3, 8'h00, 8);
+    join_none
+    clocks(4);
+    noc.release_tag(8'hC2);
+    noc.release_tag(8'hC1);
+    noc.release_tag(8'hC3);
+    waited = 0;
+    while (model.ports[port].reads_by_id[2].size() > 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.ports[port].reads_by_id[2].size() > 0)
+      fail($sformatf("%s backlog of ID 2 in slot %0d never drained behind a fresh stream of ID 3", port_name(port),
+                     backlog_slot));
+    if (model.ports[port].hold_certain_cycles == certain)
+      fail($sformatf("%s backlog of ID 2 in slot %0d never waited the 40 cycles that make read hold certain",
+                     port_name(port), backlog_slot));
+    stop_feeder();
+    wait_quiet();
+  endtask
+
   int rotation_pointer = -1;
 
   // Requests queued while class 0 is stopped, then released at once. The
@@ -1102,6 +1261,15 @@ module marb_tb;
     stop_feeder();
     wait_quiet();
 
+    // the same with the backlog read in each slot of cam1
+    hold_slots_covered = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      hold_case(3, slot);
+    $display("order: read hold taken with the backlog in %0d of %0d cam1 slots", hold_slots_covered, SLOTS);
+
+    // two reads of one ID in every ordered pair of slots
+    slot_pairs();
+
     // random return order, interleaved, on every port
     noc.defaults();
     noc.read_latency_min = 0;
@@ -1167,6 +1335,77 @@ module marb_tb;
     restore_registers();
     set_fills(4'd8, 4'd4);
     idle_requests(8, 1, 1);
+  endtask
+
+  // With the downstream channel stopped and its issue credits taken by
+  // fillers, two requests of one queue and one of another port wait, taken
+  // in the order first, middle, second. Once the channel runs, the first
+  // leaves, and the middle request, older than the second, must go next.
+  task automatic pop_age_case(int port, int other, bit write);
+    int filler_ports[2];
+    int count = 0;
+    int position[3] = '{-1, -1, -1};
+    marb_request first;
+    marb_request middle;
+    marb_request second;
+    for (int candidate = 0; candidate < PORTS; candidate++)
+      if (candidate != port && candidate != other && count < 2)
+        filler_ports[count++] = candidate;
+    if (write)
+      noc.aw_ready_percent = 0;
+    else
+      noc.ar_ready_percent = 0;
+    foreach (filler_ports[index])
+      for (int filler = 0; filler < 4; filler++)
+        if (write)
+          masters[filler_ports[index]].write(6'(filler), random_address(), 1, 4'($urandom));
+        else
+          masters[filler_ports[index]].read(6'(filler), random_address(), 1, 4'($urandom));
+    clocks(60);
+
+    if (write) begin
+      masters[port].write(6'd1, random_address(), 1, 4'($urandom));
+      masters[port].write(6'd2, random_address(), 1, 4'($urandom), 16);
+      masters[other].write(6'd3, random_address(), 1, 4'($urandom), 8);
+    end else begin
+      masters[port].read(6'd1, random_address(), 1, 4'($urandom));
+      masters[port].read(6'd2, random_address(), 1, 4'($urandom), 16);
+      masters[other].read(6'd3, random_address(), 1, 4'($urandom), 8);
+    end
+    clocks(30);
+    if (write && model.ports[port].aw_waiting.size() == 2 && model.ports[other].aw_waiting.size() == 1) begin
+      first = model.ports[port].aw_waiting[0];
+      second = model.ports[port].aw_waiting[1];
+      middle = model.ports[other].aw_waiting[0];
+    end else if (!write && model.ports[port].ar_waiting.size() == 2 && model.ports[other].ar_waiting.size() == 1) begin
+      first = model.ports[port].ar_waiting[0];
+      second = model.ports[port].ar_waiting[1];
+      middle = model.ports[other].ar_waiting[0];
+    end else begin
+      fail($sformatf("%s and %s requests not all waiting with the downstream %s channel stopped",
+                     queue_name(2 * port + int'(write)), queue_name(2 * other + int'(write)), write ? "AW" : "AR"));
+    end
+
+    model.grant_log.delete();
+    model.log_grants = 1;
+    noc.ar_ready_percent = 100;
+    noc.aw_ready_percent = 100;
+    wait_quiet();
+    model.log_grants = 0;
+    foreach (model.grant_log[index])
+      if (model.grant_log[index] == first)
+        position[0] = index;
+      else if (model.grant_log[index] == middle)
+        position[1] = index;
+      else if (model.grant_log[index] == second)
+        position[2] = index;
+    if (first == null) begin
+    end else if (position[0] < 0 || position[1] < 0 || position[2] < 0)
+      fail($sformatf("%s or %s requests missing from the grants", queue_name(2 * port + int'(write)),
+                     queue_name(2 * other + int'(write))));
+    else if (position[2] < position[1])
+      fail($sformatf("%s taken at cycle %0d granted before the older %s taken at %0d, after its queue's head %s left",
+                     second.image(), second.accepted, middle.image(), middle.accepted, first.image()));
   endtask
 
   task automatic test_age();
@@ -1243,6 +1482,10 @@ module marb_tb;
     for (int round = 0; round < 4; round++)
       blocked_round(2, 0, fills, 1);
     restore_registers();
+
+    // the age of a queue's next request after its head leaves, on every queue
+    for (int queue = 0; queue < QUEUES; queue++)
+      pop_age_case(queue / 2, (queue / 2 + 1 + queue % 3) % PORTS, queue % 2);
   endtask
 
   task automatic test_classes();
@@ -1320,6 +1563,24 @@ module marb_tb;
     noc.release_tag(8'hD3);
     wait_quiet();
     check_class_counts();
+
+    // every queue in one class, so that a grant, a read's last beat and a
+    // write response of that class often meet in one cycle
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      all_queues_class(16'(class_index) * 16'h0011);
+      noc.read_latency_min = 0;
+      noc.read_latency_max = 10;
+      noc.write_latency_min = 0;
+      noc.write_latency_max = 10;
+      traffic_read_percent = 40;
+      traffic_write_percent = 30;
+      start_traffic();
+      clocks(1500);
+      stop_traffic();
+      wait_quiet();
+      check_class_counts();
+    end
+    noc.defaults();
 
     // a class field written with 3 reads back as 2
     ring_write(queue_class_address(3), 16'h0033);
@@ -1479,6 +1740,62 @@ module marb_tb;
     end
   endtask
 
+  function automatic string core_handshake_outputs();
+    return $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b dn_arvalid %b dn_awvalid %b dn_wvalid %b dn_rready %b dn_bready %b",
+                     awready, wready, arready, bvalid, rvalid, dn_arvalid, dn_awvalid, dn_wvalid, dn_rready, dn_bready);
+  endfunction
+
+  // A B and an R beat waiting on every port and every downstream request
+  // channel stalled, then rst_n asserted between edges. Every ready and
+  // valid output must be low before the next edge.
+  task automatic reset_with_outputs_high();
+    int waited = 0;
+    noc.defaults();
+    set_ready(100, 100);
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++) begin
+      masters[port].bready_force_low = 1;
+      masters[port].rready_force_low = 1;
+      masters[port].write(6'($urandom), random_address(), 1, 4'($urandom));
+      masters[port].read(6'($urandom), random_address(), 1, 4'($urandom));
+    end
+    while ((bvalid !== 6'h3F || rvalid !== 6'h3F) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    noc.ar_ready_percent = 0;
+    noc.aw_ready_percent = 0;
+    noc.w_ready_percent = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      masters[port].write(6'($urandom), random_address(), 2, 4'($urandom));
+      masters[port].read(6'($urandom), random_address(), 2, 4'($urandom));
+    end
+    waited = 0;
+    while ({dn_arvalid, dn_awvalid, dn_wvalid} !== 3'b111 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bvalid !== 6'h3F || rvalid !== 6'h3F || {dn_arvalid, dn_awvalid, dn_wvalid} !== 3'b111)
+      fail({"handshake outputs not all high before the reset: ", core_handshake_outputs()});
+
+    random_phase();
+    clear_of_edges();
+    rst_n = 1'b0;
+    #0.01;
+    if (awready !== 6'h0 || wready !== 6'h0 || arready !== 6'h0 || bvalid !== 6'h0 || rvalid !== 6'h0
+        || {dn_arvalid, dn_awvalid, dn_wvalid, dn_rready, dn_bready} !== 5'b0)
+      fail({"10 ps after rst_n fell, before any clk edge: ", core_handshake_outputs()});
+    #(real'(CORE_RESET_CYCLES) * clk_period_ns);
+    clear_of_edges();
+    rst_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      masters[port].bready_force_low = 0;
+      masters[port].rready_force_low = 0;
+    end
+    noc.defaults();
+    clocks(8);
+  endtask
+
   task automatic test_core_reset();
     marb_ring_frame response;
     noc.ar_ready_percent = 60;
@@ -1520,6 +1837,8 @@ module marb_tb;
     set_ready(100, 100);
     noc.defaults();
     wait_quiet();
+    for (int index = 0; index < 3; index++)
+      reset_with_outputs_high();
     idle_requests(6, 1, 1);
   endtask
 
@@ -1604,6 +1923,39 @@ module marb_tb;
 
     ring_check(prio_hi_address(5));
     ring_check(prio_hi_address(4));
+
+    // ring_in_ready high with the station idle, then ring_out_valid high
+    // with a response held by the next station: each low before the next
+    // ring_clk edge once ring_rst_n falls
+    for (int held = 0; held < 2; held++) begin
+      ring.received.delete();
+      if (held) begin
+        ring.out_ready_force_low = 1;
+        ring.to_send.push_back(marb_ring_frame::request(0, 8'h00, 16'h0000));
+        for (int waited = 0; waited < 200 && ring_out_valid !== 1'b1; waited++)
+          @(posedge ring_clk);
+      end else begin
+        ring_clocks(4);
+      end
+      if ((held ? ring_out_valid : ring_in_ready) !== 1'b1)
+        fail($sformatf("ring_in_ready %b ring_out_valid %b before the ring reset, expected %s high", ring_in_ready,
+                       ring_out_valid, held ? "ring_out_valid" : "ring_in_ready"));
+      #(RING_PERIOD_NS * real'(random_range(50, 950)) / 1000.0);
+      clear_of_edges();
+      ring_rst_n = 1'b0;
+      #0.01;
+      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+        fail($sformatf("ring_in_ready %b ring_out_valid %b 10 ps after ring_rst_n fell", ring_in_ready,
+                       ring_out_valid));
+      #(real'(RING_RESET_CYCLES) * RING_PERIOD_NS);
+      clear_of_edges();
+      ring_rst_n = 1'b1;
+      ring.out_ready_force_low = 0;
+      ring_clocks(4);
+    end
+    ring.received.delete();
+    ring_check(prio_hi_address(5));
+
     stop_traffic();
     set_ready(100, 100);
     noc.defaults();
