@@ -37,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/scan_swap.tcl constraints/marb_func.sdc
+	flow/pdn.tcl flow/pins_clear.tcl flow/scan_swap.tcl constraints/marb_func.sdc \
+	constraints/marb_func_eco.sdc
 
 .PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks eqcheck early-signoff \
 	check-floorplan check-floorplan-bad timing-reports flow-clean
@@ -63,7 +64,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(FLOORPLAN_INPUTS)
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	cp $(SYNTH_DIR)/marb.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/marb_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp constraints/marb_func.sdc $(ORFS_RESULTS)/marb_func.sdc
+	cp constraints/marb_func_eco.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # Global placement, then the scan chains
@@ -82,6 +84,59 @@ $(ORFS_RESULTS)/3_5_place_dp.odb: $(ORFS_RESULTS)/3_3_place_gp.odb
 $(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(ORFS_RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_6_place_repair_timing
 
+# Clock tree, from the repaired placement. The flow's tree stage reads
+# 3_place.odb, which it takes from before the timing repair, so the repaired
+# database is put in its place.
+CTS_INPUTS := flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
+.PHONY: cts global-route route final gds flow-all
+
+cts: $(DEF_DIR)/4_cts.def
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(CTS_INPUTS)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	cp $< $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with repair on its parasitics
+global-route: $(DEF_DIR)/5_1_grt.def
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+
+# Detailed route, then the repair of the routed database for what is left
+# of setup, hold, slew and capacitance (flow/route_repair.tcl). The router's
+# own result is kept as 5_2_route_drt.odb.
+route: $(DEF_DIR)/5_2_route.def
+
+$(ORFS_RESULTS)/5_2_route_drt.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route
+	mv $(ORFS_RESULTS)/5_2_route.odb $@
+
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_2_route_drt.odb flow/route_repair.tcl
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
+		MARB_ODB=$< MARB_OUT=$@ \
+		MARB_SDC=$(ORFS_RESULTS)/5_1_grt.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
+
+# Fill cells, the final report and the GDS, merged by the flow's KLayout step
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF := $(DEF_DIR)/6_final.def
+final: $(FINAL_DEF)
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_2_route.odb flow/final_prepare.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+		do-6_final.sdc do-6_report
+
+gds: $(ORFS_RESULTS)/6_final.gds
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+flow-all: final gds $(DEF_DIR)/4_cts.def $(DEF_DIR)/5_1_grt.def $(DEF_DIR)/5_2_route.def
+
 # A DEF of each stage, for signoff and the floorplan check
 $(DEF_DIR)/%.def: $(ORFS_RESULTS)/%.odb flow/write_def.tcl
 	@mkdir -p $(DEF_DIR)
@@ -96,11 +151,13 @@ flow-clean:
 
 # Timing reports of the placed design: the specification's budgets, and the
 # downstream budget of the ECO
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz \
-	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach lib,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
+	$(LIB_DIR)/asap7sc7p5t_$(lib))) $(LIB_DIR)/fakeregfile_128x64.lib
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
 REPORT_DIR := $(FLOW_BUILD)/reports
 
 .PHONY: timing-reports
@@ -171,10 +228,42 @@ tests/cases/bad_pin_edge.def: tests/cases/bad_pin_edge.py
 	$(PYTHON) $<
 
 # Picture of the placed design, drawn by openroad since laypnr draws none
-.PHONY: picture
+.PHONY: picture picture-routed
 picture: $(REPORT_DIR)/placed.png
+picture-routed: $(REPORT_DIR)/routed.png
+
+$(REPORT_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(REPORT_DIR)
+	MARB_DEF=$(FINAL_DEF) MARB_WIRES=1 MARB_PNG=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(REPORT_DIR)/picture_routed.log 2>&1
 
 $(REPORT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(REPORT_DIR)
 	MARB_DEF=$(PLACED_DEF) MARB_PNG=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
+
+# The project's own checks of the final layout. Each timing check runs in a
+# session of its own for each corner, on parasitics that laypnr extracts.
+.PHONY: check-skew check-eco-ports check-final-floorplan
+
+check-skew: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		log=$(CHECK_DIR)/skew_$${mode}_$$corner.log; \
+		MARB_LIBS="$$libs" MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_$$mode.sdc \
+			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_skew.tcl > $$log 2>&1 || status=1; \
+		grep -h "clock pins\|clock skew" $$log || echo "FAIL clock skew $$mode $$corner: no result, see $$log"; \
+	done; done; exit $$status
+
+check-eco-ports: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(CHECK_DIR)/eco_ports.log 2>&1; \
+		status=$$?; grep -h "downstream" $(CHECK_DIR)/eco_ports.log || echo "FAIL downstream margin: no result"; \
+		exit $$status
+
+# Utilization over the L, and the floorplan and scan rules, on the final DEF
+check-final-floorplan: $(FINAL_DEF)
+	$(PYTHON) flow/check_floorplan.py placed $(FINAL_DEF)
