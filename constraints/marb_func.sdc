@@ -84,11 +84,11 @@ set_output_delay {*}$ring_edge -min 0 $ring_test_out
 
 # Resets
 # Both resets are asserted asynchronously and released by synchronizers in
-# their own domain, and each domain also synchronizes the other's reset pin.
-# Every path from a reset pin is held to one period of the clock that takes
-# it, ignoring clock latency, and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_clocks clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+# their own domain, so each pin reaches only the reset pins of its own
+# synchronizer. The other domain takes the synchronized reset, which the ring
+# crossing below bounds. Every path from a reset pin is held to one period of
+# its clock, ignoring clock latency, and hold is not checked.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -68,11 +68,52 @@ proc beyond {x} {
     return [expr {ceil(($x + $::macro_width + $::pin_gap) / $::site_width - 1e-6) * $::site_width}]
 }
 
+# The macro pins stand on the M4 tracks only where the macro's y is a
+# multiple of both the row height and the M4 pitch.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+proc gcd {a b} {
+    return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
+set row_dbu [expr {round($::row_height * $dbu)}]
+set ::macro_y_step [expr {$row_dbu / [gcd $row_dbu $m4_pitch] * $m4_pitch / double($dbu)}]
+
+# The router reaches each pin, 24 nm deep on the macro's edge, by a V4 via
+# from an M5 track. The via's M4 (23 nm either side) must overlap the pin and
+# keep the 24 nm spacing from the macro's own M4 rails, which start 48 nm in
+# from the edge. That leaves a window of 24 nm for the track, and the macro
+# moves east by whole sites until a track falls in it.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set ::m5_origin [expr {$m5_origin / double($dbu)}]
+set ::m5_pitch [expr {$m5_pitch / double($dbu)}]
+
+proc pin_access_window {x orient} {
+    if {$orient eq "R0"} {
+        return [list [expr {$x - 0.023}] [expr {$x + 0.001}]]
+    }
+    set edge [expr {$x + $::macro_width}]
+    return [list [expr {$edge - 0.001}] [expr {$edge + 0.023}]]
+}
+
+proc accessible_x {x orient} {
+    for {set step 0} {$step < 16} {incr step} {
+        set trial [expr {$x + $step * $::site_width}]
+        lassign [pin_access_window $trial $orient] low high
+        set track [expr {$::m5_origin + ceil(($low - $::m5_origin) / $::m5_pitch + 1e-9) * $::m5_pitch}]
+        if {$track < $high - 1e-9} {
+            return $trial
+        }
+    }
+    error "macros: no site near $x reaches the M5 tracks"
+}
+
 proc place_one {inst x y orient} {
-    set x [snap $x $::site_width]
-    set y [snap $y $::row_height]
+    set x [accessible_x [snap $x $::site_width] $orient]
+    set y [snap $y $::macro_y_step]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
+    return $x
 }
 
 proc sorted_pair {insts} {
@@ -95,7 +136,7 @@ foreach port {cam0 cam1 cam2 cam3} index {0 1 2 3} {
     if {$index == 3} {
         set y [expr {min($y, $core_top - $north_gap - $macro_height)}]
     }
-    place_one $first $x $y MY
+    set x [place_one $first $x $y MY]
     place_one $second [beyond $x] $y MY
 }
 
@@ -117,7 +158,7 @@ if {[dict exists $by_port dsp1]} {
     lassign [sorted_pair [dict get $by_port dsp1]] first second
     set x [snap [expr {$notch_x + 25.0}] $::site_width]
     set y [expr {$notch_y - $margin - $port_strip - $macro_height}]
-    place_one $first $x $y R0
+    set x [place_one $first $x $y R0]
     place_one $second [beyond $x] $y R0
 }
 

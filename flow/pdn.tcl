@@ -1,6 +1,9 @@
 # Power grid
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that the
-# bumps feed. M7 is left to signals but for the vias up to M8.
+# bumps feed. M6 and M8 both run horizontally, so an M7 strap under each M9
+# strap joins them at crossings. A direct M6 to M8 stack drew M7 along the
+# whole length of each M8 strap, which breaks the M7 width rule, and its
+# cuts broke the V6 spacing.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -18,20 +21,28 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Mesh
 # VDD and VSS alternate every 12.5 um, so each rail has a strap every 25 um
 # and the bumps of each rail, 50 um apart, land on its own straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 
 # Vias
-# The default cut arrays break the V6 spacing and the M8 to M9 cut rules of
-# the kit, so both stacks get a wider cut pitch.
+# The default cut arrays stand 34 nm apart on V6 and V7, where the DRC deck
+# wants 45, and break the M8 to M9 cut rules, so those get a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their supply pins are M4 rails, joined by the M5 straps that cross them.
+# Their supply pins are M4 rails across the macro. Each macro draws 2 mW, and
+# with only the core's M5 straps over them the static drop reached 6.6%, so
+# every macro gets M5 straps of its own every 1.2 um, tied to its rails and
+# to the M6 straps above. They keep 0.3 um from both pin edges, where the
+# router reaches the pins from M5.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
     -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.6
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -113,22 +113,16 @@ proc stitch {flops index} {
         $si connect $previous
         set previous [output_net $flop]
     }
+    # The chain's last flop drives the scan output through a buffer of its
+    # own, so that the port's load stays off the functional net.
     set out [scan_out_net scan_out\[$index\]]
-    set last [[lindex $flops end] findITerm QN]
-    set last_net [$last getNet]
-    foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $last_net
-        }
-    }
-    foreach bterm [$out getBTerms] {
-        $bterm disconnect
-        $bterm connect $last_net
-    }
-    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
-        odb::dbNet_destroy $out
-    }
+    set last [lindex $flops end]
+    set buffer [odb::dbInst_create [ord::get_db_block] \
+        [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [output_net $last]
+    [$buffer findITerm Y] connect $out
 }
 
 # Scan flops by clock
@@ -155,4 +149,5 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # Ring chain
 stitch [serpentine [dict get $by_clock ring_clk]] $core_chains
+global_connect
 puts "scan stitch: $total flops on clk, [llength [dict get $by_clock ring_clk]] on ring_clk"

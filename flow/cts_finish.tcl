@@ -1,0 +1,195 @@
+# Clock tree completion
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Leaves of a port's tree: the nets behind buffers alone whose every load is
+# a register clock pin, each with its driving buffer. Nets behind a clock
+# gate are left out, since a macro or a moved flop must not be gated, and so
+# are nets that also drive clock gates or buffers, which sit higher in the
+# tree.
+proc register_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && ![string match BUF* [$master getName]]
+        && ![string match ICG* [$master getName]]}]
+}
+
+proc clock_leaves {port} {
+    set block [ord::get_db_block]
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set leaves {}
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            set driver ""
+            set registers 0
+            set others 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    set driver $inst
+                } elseif {[register_pin $iterm]} {
+                    incr registers
+                } else {
+                    incr others
+                    if {[string match BUF* [[$inst getMaster] getName]]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            if {$registers > 0 && $others == 0 && $driver ne ""} {
+                lappend leaves [list $net $driver]
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+proc location {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    foreach leaf $leaves {
+        lassign [location [lindex $leaf 1]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A new leaf beside a standing one: a copy of its buffer, or another master,
+# on the same parent net, so that the two see the same latency, driving a net
+# of its own. The
+# net takes another name than the buffer, since a netlist reader refuses a
+# cell and a wire of one name.
+proc add_leaf {twin name x y {master ""}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$master eq ""} {
+        set master [$twin getMaster]
+    }
+    set leaf [odb::dbInst_create $block $master $name]
+    $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect [[$twin findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    return $net
+}
+
+set leaves [clock_leaves clk]
+puts "clock tree: [llength $leaves] register leaves on the clk tree ahead of any clock gate"
+
+# Register file clock pins
+# Both clock pins of a macro (50 fF together) get a leaf of their own, beside
+# the pins and on the parent net of the nearest register leaf. On a register
+# leaf they would slow its edge to over 130 ps, and a copy of a small leaf
+# buffer gave them 90 ps, so the leaf is a BUFx12f. It stands just beyond the
+# pin-access gap in front of the pins.
+set ::pin_access_gap 5.0
+set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_leaves {}
+foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins { lindex $entry 0 }]] {
+    set inst [$block findInst $inst_name]
+    set pins [lmap entry $::macro_clock_pins {
+        if {[lindex $entry 0] ne $inst_name} continue
+        $inst findITerm [lindex $entry 1]
+    }]
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set macro_box [$inst getBBox]
+    set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1 : 1}]
+    set leaf_x [expr {$pin_x + $side * ($::pin_access_gap + 1.0)}]
+    lassign [nearest_leaf $leaves $leaf_x $pin_y] twin_net twin
+    set name [string map {. _} $inst_name]_clock_leaf
+    set net [add_leaf $twin $name $leaf_x $pin_y $macro_leaf_master]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    lappend macro_leaves $name
+}
+puts "clock tree: [llength $::macro_clock_pins] register file clock pins on [llength $macro_leaves] leaves of their own"
+
+# Spare leaves for the ECO
+# The ECO moves the cam2 and cam3 port flops to the north edge west of the
+# notch, where they must join leaves of the frozen tree. A row of leaves is
+# added along that edge, each a copy of its nearest leaf on the same parent
+# net, and each takes over the 16 register clock pins nearest to it. The
+# standing leaves drive up to 64, so each spare can take about 48 more. With
+# only four loads a spare reached its registers 40 ps before the mean.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set notch_x [expr {[$die xMax] / 2.0 / $dbu}]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        set notch_x [expr {$x / double($dbu)}]
+    }
+}
+set spare_pitch 8.0
+set spare_sinks 16
+set spare_y [expr {$core_top - 1.0}]
+
+# Register clock pins near the edge, nearest first for each spare
+set edge_sinks {}
+foreach leaf $leaves {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![register_pin $iterm]} {
+            continue
+        }
+        lassign [location [$iterm getInst]] sink_x sink_y
+        if {$sink_y > $core_top - 3 * $spare_pitch} {
+            lappend edge_sinks [list $iterm $sink_x $sink_y]
+        }
+    }
+}
+
+set spares {}
+set index 0
+for {set x [expr {$core_left + $spare_pitch / 2}]} {$x < $notch_x - $spare_pitch / 2} {set x [expr {$x + $spare_pitch}]} {
+    lassign [nearest_leaf $leaves $x $spare_y] twin_net twin
+    set name clock_spare_leaf_$index
+    set spare_net [add_leaf $twin $name $x [expr {$spare_y - 0.27}]]
+
+    set ranked [lsort -real -index 0 [lmap sink $edge_sinks {
+        lassign $sink iterm sink_x sink_y
+        list [expr {abs($sink_x - $x) + abs($sink_y - $spare_y)}] $sink
+    }]]
+    foreach entry [lrange $ranked 0 [expr {$spare_sinks - 1}]] {
+        set sink [lindex $entry 1]
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $spare_net
+        set edge_sinks [lsearch -all -inline -not -exact $edge_sinks $sink]
+    }
+    lappend spares $name
+    incr index
+}
+global_connect
+set_dont_touch [get_cells [concat $spares $macro_leaves]]
+puts "clock tree: [llength $spares] spare leaves along the north edge, $spare_sinks register clock pins each"
+
+# Timing after the tree
+set ::clock_tree_built 1
+read_sdc $::env(MARB_SDC)
+estimate_parasitics -placement
+report_clock_skew -clocks clk
+report_clock_skew -clocks ring_clk
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -clocks clk
+report_worst_slack -max
+report_worst_slack -min
