@@ -198,6 +198,10 @@ EQ_LIBS = $(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
 
 eqcheck: $(FLOW_BUILD)/eqcheck/equivalent
 
+# The proof under its step name, for callers outside this folder
+.PHONY: equivalence
+equivalence: eqcheck
+
 $(FLOW_BUILD)/eqcheck/equivalent: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
