@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 steps=(
     ci-signoff
     ci-checks
-    eqcheck
+    equivalence
     early-signoff
     check-floorplan
     check-floorplan-bad

@@ -1,0 +1,104 @@
+Runs
+====
+
+Every layout run of marb that decided something is listed here, failed ones
+too, with a record of its own. Slacks are at SS for setup and the worse of SS
+and FF for hold, in ps. Before sign-off they are the flow's own figures
+(placement estimates, then the layout tool's extraction); sign-off runs give
+sign-off's. Overflow is that of global routing, DRC the count of the router's
+markers on the routed database, area the standard cells and macros in um2,
+and cells the placed instances without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+     - ``QUEUE_DEPTH``
+   * - sizing.rst
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,065
+     - 78,039
+     - 2 (of 2, 3, 4, 8)
+   * - sizing.rst (placement)
+     - timing repair after placement
+     - +55.0
+     - 0
+     - +20.3
+     - 
+     - 
+     - 18,682 (taps included)
+     - 87,145
+     - 2
+   * - pin_access.rst
+     - global routing, stopped in pin access
+     - 
+     - 
+     - 
+     - not reached
+     - 
+     - 
+     - 
+     - 2
+   * - macro_pin_spacing.rst
+     - detailed routing
+     - +86.6 (global route)
+     - 0
+     - +15.0 (global route)
+     - 12 tracks on 12 edges, free tracks left
+     - 4,789
+     - 
+     - 
+     - 2
+   * - notch_markers.rst
+     - detailed routing, sign-off routing check
+     - +59.5
+     - 0
+     - +9.1
+     - 12 tracks on 12 edges, free tracks left
+     - 1,776 (sign-off: 0)
+     - 20,339 (taps included)
+     - 
+     - 2
+   * - clock_skew.rst
+     - GDS, skew check failed at SS (130.5 ps)
+     - +59.5
+     - 0
+     - +9.1
+     - 11 tracks on 11 edges, free tracks left
+     - 1,776 (sign-off: 0)
+     - 20,339 (taps included)
+     - 
+     - 2
+   * - signoff1.rst
+     - GDS and whole sign-off: SIGNOFF FAIL
+     - +62.0
+     - 0
+     - +7.7
+     - 11 tracks on 11 edges, free tracks left
+     - 1,776 (sign-off: 0; DRC deck 3,194)
+     - 20,109
+     - 104,837
+     - 2
+   * - signoff2.rst
+     - GDS and whole sign-off: SIGNOFF FAIL (structure, electrical, ir)
+     - +70.4
+     - 0
+     - +5.1
+     - not kept (its log was overwritten)
+     - 1,776 (sign-off: 0; DRC deck 0)
+     - 20,136
+     - 104,641
+     - 2
