@@ -86,7 +86,7 @@ The top has one parameter.
      - Value
      - Range and effect
    * - ``QUEUE_DEPTH``
-     - set from the first synthesis
+     - 2
      - 2 to 8. Entries in each of the twelve request queues. A queue entry
        is about 71 bits (the 65-bit request and a 6-bit age), so one step
        of depth moves the block by about 2,000 cells. The first synthesis
@@ -608,20 +608,32 @@ is recomputed from the first synthesis.
 
    * - Quantity
      - First estimate
+     - First synthesis, ``QUEUE_DEPTH`` = 2
    * - Standard cells, flops at scan flop area
      - 8,990 um2
+     - 14,705 um2
    * - Macros
+     - 3,371 um2
      - 3,371 um2
    * - L at 52%
      - 23,760 um2
+     - 34,761 um2
    * - Bounding box
      - 31,680 um2, ``S`` = 178 um
+     - 46,348 um2, ``S`` = 218.16 um
 
 The estimate behind 178 um counted a two-beat W skid buffer per port. The
 8-beat write buffers of the interface add about 5,200 flops (6 ports x 6
 beats x 145 bits), about 1,900 um2 at the scan flop's area and a few hundred
 more for their read multiplexers. By the same formula ``S`` would then be
-about 195 um. The utilization over the L is measured by our own floorplan
+about 195 um. The first synthesis counted 78,039 cells at ``QUEUE_DEPTH`` = 2
+(80,004 at 3, 81,610 at 4 and 89,323 at 8), so depth 2 is the one nearest
+52,000. The whole block is about 26,000 cells over the estimate at every
+depth, most of it in registers: the 8-beat write buffers, the reorder
+buffers' three-beat output stages and per-slot wait counters, and the issue
+and landing FIFOs at the south edge. The die is therefore sized at
+``S`` = 218.16 um, the nearest square on the 0.54 um row step whose L gives
+52.00%. The sizing record in runs/ gives the figures. The utilization over the L is measured by our own floorplan
 check, because the sign-off command's figure covers the bounding box.
 
 Macros and bands
@@ -929,3 +941,11 @@ The design is flat, so no timing across a hierarchy is needed.
    * - control outputs after reset
      - none unknown
      - own four-state simulation
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5da0be0`` (QUEUE_DEPTH = 2). Line and branch
+coverage are checked in CI from then on. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit
+message. The ECO changes no RTL.

@@ -7,7 +7,9 @@ and FF for hold, in ps. Before sign-off they are the flow's own figures
 (placement estimates, then the layout tool's extraction); sign-off runs give
 sign-off's. Overflow is that of global routing, DRC the count of the router's
 markers on the routed database, area the standard cells and macros in um2,
-and cells the placed instances without fill and taps.
+and cells the placed instances without fill and taps. The routed layout of
+the last run is in marb_routed.png (``make picture-routed``), and the
+figures of the last whole sign-off in signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -101,4 +103,24 @@ and cells the placed instances without fill and taps.
      - 1,776 (sign-off: 0; DRC deck 0)
      - 20,136
      - 104,641
+     - 2
+   * - signoff2.rst (after the fixes)
+     - GDS, sign-off of the changed checks: all passed but ir (VDD 5.11%, VSS 9.40%)
+     - +86.6
+     - 0
+     - +10.7
+     - 16 tracks on 16 edges, free tracks left
+     - 1,776 (sign-off: 0; DRC deck 0)
+     - 20,325
+     - 
+     - 2
+   * - signoff3.rst
+     - GDS from an empty build folder and whole sign-off: all passed but ir (VDD 5.11%, VSS 9.40%)
+     - +86.6
+     - 0
+     - +10.7
+     - 16 tracks on 16 edges, free tracks left
+     - 1,776 (sign-off: 0; DRC deck 0)
+     - 20,325
+     - 106,685
      - 2

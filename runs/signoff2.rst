@@ -64,3 +64,30 @@ Causes and fixes
   file now has M5 straps of its own, 0.216 um every 1.2 um, tied to its
   rails and to the M6 straps, 0.3 um clear of its pin edges. The bumps were
   moved so that the VDD columns stand over the camera macros.
+
+After the fixes
+---------------
+
+A sign-off run of the changed checks (``--only structure, electrical, slack,
+parasitics, power, ir, drc, routing, grid, placement, macros, lvs, equiv``,
+its own output folder) on the new layout passed all but ir. Setup slack is
++86.6 ps and hold +10.7 ps.
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  ir           0 of 2 items passed
+     fail drop/VDD: 5.1117 % (at most 3), 35.8 mV at u_rob_cam3.u_sram_low.u_macro
+     fail drop/VSS: 9.4014 % (at most 3), 65.8 mV at u_rob_cam0.u_sram_high.u_macro
+
+The macro straps brought VDD from 6.61% to 5.11%, but moving the VSS bumps
+25 um north of the VDD ones took VSS from 4.60% to 9.40% at cam0's macro.
+The macros draw 80.6 mW in all by sign-off's reading (their Liberty power
+plus the 2 mW each of the limits), three times the 24 mW the plan assumed.
+The drop stays open in signoff/pending. The next attempt is to put the bumps
+of both rails over the camera columns again and to widen the M5 and M6
+straps over the west arm. The constrained, clocks, sdc and exceptions checks
+were not rerun on this layout (they passed on the one before, with the same
+constraints), nor were the function checks.
