@@ -41,6 +41,9 @@ L-shaped core used after the tree and repairs.
      - 4.60%
      - 9.40%
 
+The verdict was ``SIGNOFF OPEN marb (not signed off): 27 passed; open: ir``,
+recorded with --record into runs/signoff.csv.
+
 The register files' own straps helped VDD but not VSS, whose worst point is
 now the upper cam0 register file at the south-west corner. The VSS current
 map has not been read yet. That is the next step, before any further change
