@@ -74,3 +74,9 @@ min = 13.6
 [[goal]]
 figure = "bench_grants_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: the 218.16 um square bounding box whose L gives 52%
+# starting utilization at QUEUE_DEPTH 2
+[[goal]]
+figure = "die_area_um2"
+max = 47594
