@@ -365,6 +365,60 @@ sent.
        access may or may not have been performed, and the core reset has
        returned every register to its reset value
 
+Ring access time
+~~~~~~~~~~~~~~~~
+
+The time of a frame through the station is counted in rising edges of
+``ring_clk``. Edge 0 is the edge at which the station takes byte 3 of the
+frame, and the time ends at the edge after which ``ring_out_valid`` is high
+with byte 0 of the frame that the station sends on. ``ring_out_ready`` only
+decides when that byte is taken, so it does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Byte 0 offered after edge
+   * - Request for a later station, or a response
+     - 1
+   * - Request for this station, no core reset before its response
+     - 4 at the latest
+   * - Request for this station, ``rst_n`` low at some time before its
+       response
+     - 4 at the latest
+
+These bounds hold for any phase of the two clocks, with ``ring_clk`` at
+200 MHz or slower and ``clk`` faster than 800 MHz. At edge 1 the station
+decodes the frame and raises its request. The request synchronizer on the
+``clk`` side passes it at the second ``clk`` edge after it rose, the held
+address and data are copied at the third, and at the fourth the register is
+read or written and the acknowledge rises. Four ``clk`` periods (4.7 ns at
+850 MHz) are shorter than one ``ring_clk`` period, so the acknowledge is high
+before edge 2. The acknowledge synchronizer on the ring side takes it at edge
+2 and passes it at edge 3, and at edge 4 the station loads the status and the
+read data into the frame and raises ``ring_out_valid``. The request falls at
+edge 4 and the synchronized acknowledge is low again after edge 6, well
+before the next frame can be decoded at edge 13, so a new access never waits
+for the last one's handshake to finish.
+
+``rst_n`` clears the core side's reset synchronizer at once, and the ring
+side passes the core's reset state through its own synchronizer. If
+``rst_n`` falls after edge 2, the acknowledge has already been taken and the
+response is offered after edge 4 as usual. If it falls before edge 2, the
+ring side passes the reset by edge 3 and the station answers with status
+``10`` at edge 4 at the latest. This relies on the minimum length of
+``rst_n`` (see Resets), which the ring side always sees. After a core reset
+the registers take no request until they have seen the request low, so a
+reset too short for the ring side to notice would leave the access without
+a response.
+
+The counts take each synchronizer's input at the first edge after it
+changes, as RTL simulation does. In silicon a first synchronizer flop that
+goes metastable can pass its input one edge late. An access crosses twice
+(the request and then the acknowledge or the core's reset state), so each
+late crossing can add one edge and a request for this station is answered
+after edge 6 at the latest.
+
 Resets
 ------
 
