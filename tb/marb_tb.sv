@@ -468,6 +468,7 @@ module marb_tb;
   marb_tb_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .rst_n          (rst_n),
     .ring_in        (ring_in),
     .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
@@ -788,6 +789,8 @@ module marb_tb;
     $display("%s: %0d reads and %0d writes downstream, %0d requests and %0d R beats checked against their latency limits, %0d grants against the arbitration rules",
              test_name, model.reads_issued, model.writes_issued, model.latency_checks, model.read_latency_checks,
              model.arbitration_checks);
+    $display("%s: %0d ring accesses (%0d with a core reset), longest %0d ring_clk edges, %0d frames passed on",
+             test_name, ring.accesses, ring.accesses_with_reset, ring.access_longest, ring.passes);
     if (errors == 0)
       $display("BENCH PASS");
     else

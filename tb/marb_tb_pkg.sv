@@ -6,6 +6,12 @@ package marb_tb_pkg;
 
   localparam int ERROR_LIMIT = 20;
 
+  // Ring access bounds in ring_clk edges, counted from the edge that takes
+  // byte 3 of a frame (interface document, section Ring access time)
+  localparam int RING_ACCESS_EDGES = 4;
+  localparam int RING_ACCESS_RESET_EDGES = 4;
+  localparam int RING_PASS_EDGES = 1;
+
   int unsigned errors = 0;
   longint cycle = 0;
   longint ring_cycle = 0;
@@ -176,6 +182,10 @@ package marb_tb_pkg;
     bit keep_sender;
     int bytes_in;
     int bytes_out;
+    int accesses;
+    int accesses_with_reset;
+    int access_longest;
+    int passes;
 
     function void flush();
       to_send.delete();

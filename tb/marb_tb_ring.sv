@@ -4,6 +4,7 @@
 module marb_tb_ring (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       rst_n,
   output logic [7:0] ring_in,
   output logic       ring_in_valid,
   input  logic       ring_in_ready,
@@ -22,6 +23,11 @@ module marb_tb_ring (
   bit out_waiting = 1'b0;
   logic [7:0] out_held;
   bit reset_seen = 1'b0;
+  int frame_byte = 0;
+  bit frame_local;
+  int access_edges = -1;
+  bit access_local;
+  bit access_core_reset;
 
   // previous station; it can be kept out of reset to offer bytes to a station in reset
   always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -80,6 +86,8 @@ module marb_tb_ring (
       out_waiting <= 1'b0;
       ring.bytes_in = 0;
       ring.bytes_out = 0;
+      frame_byte = 0;
+      access_edges = -1;
       if (reset_seen && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
         fail($sformatf("ring_in_ready %b ring_out_valid %b with ring_rst_n low", ring_in_ready, ring_out_valid));
     end else if (reset_seen) begin
@@ -101,7 +109,52 @@ module marb_tb_ring (
         if (ring.bytes_in > ring.bytes_out - ring.bytes_out % 4 + 4)
           fail($sformatf("ring station took byte %0d with only %0d bytes sent on", ring.bytes_in, ring.bytes_out));
       end
+      access_time();
     end
   end
+
+  // Access time: edges from the one that takes byte 3 of a frame to the one
+  // after which byte 0 of the response or passed-on frame is offered
+  function automatic void access_time();
+    int bound;
+    if (access_edges >= 0) begin
+      if (rst_n !== 1'b1)
+        access_core_reset = 1'b1;
+      bound = !access_local ? RING_PASS_EDGES : access_core_reset ? RING_ACCESS_RESET_EDGES : RING_ACCESS_EDGES;
+      if (ring_out_valid === 1'b1) begin
+        if (!access_local) begin
+          ring.passes++;
+        end else begin
+          ring.accesses++;
+          if (access_core_reset)
+            ring.accesses_with_reset++;
+          if (access_edges > ring.access_longest)
+            ring.access_longest = access_edges;
+        end
+        access_edges = -1;
+      end else begin
+        access_edges++;
+        if (access_edges > bound) begin
+          string what = "frame passed on";
+          if (access_local && access_core_reset)
+            what = "response (core reset in between)";
+          else if (access_local)
+            what = "response";
+          fail($sformatf("ring %s not offered on ring_out within %0d ring_clk edges of the last byte", what, bound));
+          access_edges = -1;
+        end
+      end
+    end
+    if (ring_in_valid && ring_in_ready) begin
+      if (frame_byte == 0)
+        frame_local = !ring_in[7] && ring_in[3:0] == 4'd0;
+      frame_byte = (frame_byte + 1) % 4;
+      if (frame_byte == 0) begin
+        access_edges = 0;
+        access_local = frame_local;
+        access_core_reset = rst_n !== 1'b1;
+      end
+    end
+  endfunction
 
 endmodule
