@@ -120,12 +120,13 @@ foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins { lindex $entry
 puts "clock tree: [llength $::macro_clock_pins] register file clock pins on [llength $macro_leaves] leaves of their own"
 
 # Spare leaves for the ECO
-# The ECO moves the cam2 and cam3 port flops to the north edge west of the
-# notch, where they must join leaves of the frozen tree. A row of leaves is
-# added along that edge, each a copy of its nearest leaf on the same parent
-# net, and each takes over the 16 register clock pins nearest to it. The
-# standing leaves drive up to 64, so each spare can take about 48 more. With
-# only four loads a spare reached its registers 40 ps before the mean.
+# The ECO moves the cam2 and cam3 port flops into the band that macros.tcl
+# keeps free along the north edge west of the notch, where they must join
+# leaves of the frozen tree. A row of BUFx12f leaves stands just south of
+# the band, each on the parent net of its nearest leaf. Each takes over the
+# register clock pins nearest to it, so that it is loaded in the base too,
+# and keeps room for 40 moved flops, well under the 64 loads of a standing
+# leaf. The number of spares follows from the flops that the ECO will move.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -137,11 +138,82 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
         set notch_x [expr {$x / double($dbu)}]
     }
 }
-set spare_pitch 8.0
-set spare_sinks 16
-set spare_y [expr {$core_top - 1.0}]
 
-# Register clock pins near the edge, nearest first for each spare
+# The band's lower edge
+set band_bottom $core_top
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] >= [$core yMax] && [$box xMin] <= [$core xMin] && [$box xMax] / double($dbu) <= $notch_x} {
+        set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+    }
+}
+if {$band_bottom >= $core_top} {
+    error "clock tree: no placement band along the north edge for the ECO"
+}
+
+# Flops that the ECO moves: those behind the cam2 and cam3 ports, through
+# buffers and inverters
+proc single_input {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+set eco_flops {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^cam[23]_} [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set frontier [list $net]
+        while {[llength $frontier] > 0} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm getIoType] ne "INPUT"} {
+                        continue
+                    }
+                    if {[[$inst getMaster] isSequential]} {
+                        lappend eco_flops [$inst getName]
+                    } elseif {[single_input $inst]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    } else {
+        while {$net ne "NULL"} {
+            set inst ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set inst [$iterm getInst]
+                }
+            }
+            if {$inst eq ""} {
+                break
+            }
+            if {[[$inst getMaster] isSequential]} {
+                lappend eco_flops [$inst getName]
+                break
+            }
+            if {![single_input $inst]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+}
+set eco_flops [lsort -unique $eco_flops]
+
+set spare_room 40
+set spare_sinks 12
+set spare_count [expr {int(ceil([llength $eco_flops] / double($spare_room)))}]
+set spare_pitch [expr {($notch_x - $core_left) / $spare_count}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set spare_y [expr {$band_bottom - 2 * $row_height}]
+set spare_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Register clock pins south of the band, nearest first for each spare
 set edge_sinks {}
 foreach leaf $leaves {
     foreach iterm [[lindex $leaf 0] getITerms] {
@@ -149,18 +221,18 @@ foreach leaf $leaves {
             continue
         }
         lassign [location [$iterm getInst]] sink_x sink_y
-        if {$sink_y > $core_top - 3 * $spare_pitch} {
+        if {$sink_y > $spare_y - 3 * $spare_pitch && $sink_x < $notch_x} {
             lappend edge_sinks [list $iterm $sink_x $sink_y]
         }
     }
 }
 
 set spares {}
-set index 0
-for {set x [expr {$core_left + $spare_pitch / 2}]} {$x < $notch_x - $spare_pitch / 2} {set x [expr {$x + $spare_pitch}]} {
+for {set index 0} {$index < $spare_count} {incr index} {
+    set x [expr {$core_left + ($index + 0.5) * $spare_pitch}]
     lassign [nearest_leaf $leaves $x $spare_y] twin_net twin
     set name clock_spare_leaf_$index
-    set spare_net [add_leaf $twin $name $x [expr {$spare_y - 0.27}]]
+    set spare_net [add_leaf $twin $name $x $spare_y $spare_master]
 
     set ranked [lsort -real -index 0 [lmap sink $edge_sinks {
         lassign $sink iterm sink_x sink_y
@@ -174,11 +246,11 @@ for {set x [expr {$core_left + $spare_pitch / 2}]} {$x < $notch_x - $spare_pitch
         set edge_sinks [lsearch -all -inline -not -exact $edge_sinks $sink]
     }
     lappend spares $name
-    incr index
 }
 global_connect
 set_dont_touch [get_cells [concat $spares $macro_leaves]]
-puts "clock tree: [llength $spares] spare leaves along the north edge, $spare_sinks register clock pins each"
+puts [format "clock tree: %d spare leaves at %.2f um pitch south of the ECO band, %d register clock pins each, room for %d of the %d flops that the ECO moves" \
+    $spare_count $spare_pitch $spare_sinks [expr {$spare_count * $spare_room}] [llength $eco_flops]]
 
 # Timing after the tree
 set ::clock_tree_built 1

@@ -189,3 +189,21 @@ foreach inst [$block getInsts] {
         block_placement $x2 $y1 [expr {$x2 + $::pin_gap}] $y2
     }
 }
+
+# Room for the ECO
+# The ECO moves the cam2 and cam3 port flops, with the buffers between them
+# and their pins, to the north edge west of the notch. A band along that
+# edge is blocked here and lifted by the ECO. Its depth comes from the port
+# count: each port takes one scan flop and about four buffers of BUFx2 size
+# (the port and hold buffers of the base), at a density of 0.6. The
+# blockage is soft, since the fixed taps and row ends stand in it, so only
+# global placement keeps out of it.
+set eco_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^cam[23]_}]]
+set flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_area [expr {([$flop getWidth] * [$flop getHeight] + 4 * [$buffer getWidth] * [$buffer getHeight]) / double($dbu * $dbu)}]
+set eco_density 0.6
+set eco_right [expr {$notch_x - $margin}]
+set eco_depth [expr {ceil($eco_ports * $port_area / $eco_density / ($eco_right - $core_left) / $::row_height) * $::row_height}]
+[block_placement $core_left [expr {$core_top - $eco_depth}] $eco_right $core_top] setSoft
+puts [format "macros: %.2f um along the north edge kept free for %d ECO ports" $eco_depth $eco_ports]
