@@ -6,6 +6,7 @@ all: place
 include tools/flow.mk
 -include model/model.mk
 include tools/checks.mk
+include tests/queue_states.mk
 
 # Continuous integration: the sign-off command's lock, design, bench,
 # coverage and mutant checks, then the flow through placement with its own
