@@ -14,6 +14,8 @@ steps=(
     check-xprop
     check-scan
     check-scan-bad
+    queue-states
+    queue-states-bad
 )
 
 mkdir -p build/ci
