@@ -43,10 +43,32 @@ FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tc
 .PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks eqcheck early-signoff \
 	check-floorplan check-floorplan-bad timing-reports flow-clean
 
+# Content stamps
+# A stage depends on a stamp of its committed inputs, not on the files, and
+# the stamp is rewritten only when their content changes. A checkout that
+# only changes dates then redoes nothing.
+STAMP_DIR := $(FLOW_BUILD)/stamps
+.PHONY: content-check
+define content_stamp
+$(STAMP_DIR)/$(1).sum: $(2) content-check
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+stamp = $(STAMP_DIR)/$(1).sum
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,global-place,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl))
+$(eval $(call content_stamp,route-repair,flow/route_repair.tcl))
+$(eval $(call content_stamp,final,flow/final_prepare.tcl))
+$(eval $(call content_stamp,def,flow/write_def.tcl))
+
 # Synthesis
 synth: $(SYNTH_DIR)/marb.v
 
-$(SYNTH_DIR)/marb.v: $(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc
+$(SYNTH_DIR)/marb.v: $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/marb_func.sdc \
 		$(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
@@ -60,7 +82,7 @@ outline: $(SYNTH_DIR)/marb.v
 # Floorplan: pins, scan swap, macros, taps and grid
 floorplan: $(DEF_DIR)/2_floorplan.def
 
-$(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(FLOORPLAN_INPUTS)
+$(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(call stamp,floorplan)
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	cp $(SYNTH_DIR)/marb.v $(ORFS_RESULTS)/1_2_yosys.v
@@ -71,7 +93,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(FLOORPLAN_INPUTS)
 # Global placement, then the scan chains
 global-place: $(DEF_DIR)/3_3_place_gp.def
 
-$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb $(call stamp,global-place)
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -87,12 +109,11 @@ $(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(ORFS_RESULTS)/3_5_place_dp.odb
 # Clock tree, from the repaired placement. The flow's tree stage reads
 # 3_place.odb, which it takes from before the timing repair, so the repaired
 # database is put in its place.
-CTS_INPUTS := flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl
 .PHONY: cts global-route route final gds flow-all
 
 cts: $(DEF_DIR)/4_cts.def
 
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(CTS_INPUTS)
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(call stamp,cts)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	cp $< $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
@@ -114,7 +135,7 @@ $(ORFS_RESULTS)/5_2_route_drt.odb: $(ORFS_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	mv $(ORFS_RESULTS)/5_2_route.odb $@
 
-$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_2_route_drt.odb flow/route_repair.tcl
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_2_route_drt.odb $(call stamp,route-repair)
 	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
 		MARB_ODB=$< MARB_OUT=$@ \
 		MARB_SDC=$(ORFS_RESULTS)/5_1_grt.sdc FLOW_HOME=$(FLOW_HOME) \
@@ -126,7 +147,7 @@ FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF := $(DEF_DIR)/6_final.def
 final: $(FINAL_DEF)
 
-$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_2_route.odb flow/final_prepare.tcl
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_2_route.odb $(call stamp,final)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 		do-6_final.sdc do-6_report
 
@@ -138,7 +159,7 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
 flow-all: final gds $(DEF_DIR)/4_cts.def $(DEF_DIR)/5_1_grt.def $(DEF_DIR)/5_2_route.def
 
 # A DEF of each stage, for signoff and the floorplan check
-$(DEF_DIR)/%.def: $(ORFS_RESULTS)/%.odb flow/write_def.tcl
+$(DEF_DIR)/%.def: $(ORFS_RESULTS)/%.odb $(call stamp,def)
 	@mkdir -p $(DEF_DIR)
 	MARB_ODB=$< MARB_DEF=$@ MARB_VERILOG=$(@:.def=.v) $(LAYPNR) -exit flow/write_def.tcl \
 		> $(@:.def=.log) 2>&1 || (tail -20 $(@:.def=.log); exit 1)
