@@ -1,0 +1,118 @@
+# The top-level ECO of marb, included by the Makefile after tools/flow.mk.
+# laypnr runs eco/marb_eco.tcl on the routed base, the flow's KLayout step
+# merges the GDS, eqcheck proves the netlist against the RTL, and signoff
+# runs the level marb_eco.
+
+ECO_BUILD := build/eco
+ECO_WORK := $(CURDIR)/$(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/marb/eco
+ECO_ODB := $(ECO_RESULTS)/6_final.odb
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_CHECKS := $(ECO_BUILD)/checks
+BASE_ODB := $(ORFS_RESULTS)/6_final.odb
+BASE_DEF := $(FINAL_DEF)
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: eco eco-checks eqcheck-eco signoff-eco eco-skew eco-ports \
+	eco-floorplan eco-floorplan-bad
+
+eco: $(ECO_GDS)
+
+# The ECO on the routed base. The base database is only read.
+$(ECO_ODB): $(BASE_ODB) eco/marb_eco.tcl constraints/marb_func_eco.sdc
+	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
+		MARB_BASE_ODB=$(BASE_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		MARB_ECO_ODB=$(ECO_ODB).tmp MARB_ECO_DEF=$(ECO_DEF) MARB_ECO_VERILOG=$(ECO_NETLIST) \
+		MARB_DRC_REPORT=$(ECO_BUILD)/route_drc.rpt \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit eco/marb_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+		|| (grep "^eco:\|ERROR" $(ECO_BUILD)/eco.log; tail -5 $(ECO_BUILD)/eco.log; exit 1)
+	@grep "^eco:" $(ECO_BUILD)/eco.log
+	mv $(ECO_ODB).tmp $@
+
+$(ECO_DEF) $(ECO_NETLIST): $(ECO_ODB)
+
+# The GDS, merged from the ECO's DEF as the base flow merges its own
+$(ECO_GDS): $(ECO_ODB)
+	@mkdir -p $(ECO_WORK)/logs/asap7/marb/eco $(ECO_WORK)/reports/asap7/marb/eco
+	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+
+# The ECO's own checks: skew in both modes at both corners, the downstream
+# margin at 588 ps, and the pins and changed cells against the base
+eco-checks: eco-skew eco-ports eco-floorplan eco-floorplan-bad
+
+eco-skew: $(ECO_ODB)
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		sdc=constraints/marb_$$mode.sdc; [ $$mode = func ] && sdc=constraints/marb_func_eco.sdc; \
+		log=$(ECO_CHECKS)/skew_$${mode}_$$corner.log; \
+		MARB_LIBS="$$libs" MARB_ODB=$(ECO_ODB) MARB_SDC=$$sdc \
+			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_skew.tcl > $$log 2>&1 || status=1; \
+		grep -h "clock pins\|clock skew" $$log || { echo "FAIL clock skew $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; exit $$status
+
+eco-ports: $(ECO_ODB)
+	@mkdir -p $(ECO_CHECKS)
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(ECO_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(ECO_CHECKS)/eco_ports.log 2>&1; \
+		status=$$?; grep -h "downstream" $(ECO_CHECKS)/eco_ports.log || { echo "FAIL downstream margin: no result"; status=1; }; \
+		exit $$status
+
+eco-floorplan: $(ECO_DEF) $(BASE_DEF)
+	$(PYTHON) flow/check_floorplan.py eco $(ECO_DEF) --base $(BASE_DEF)
+
+# The check must fail on an ECO that leaves a cam3 pin on the west edge,
+# moves a dn pin and moves more than 5% of the cells.
+eco-floorplan-bad: tests/cases/bad_eco.def
+	@mkdir -p $(ECO_CHECKS)
+	@if $(PYTHON) flow/check_floorplan.py eco tests/cases/bad_eco.def --base tests/cases/bad_eco_base.def \
+		> $(ECO_CHECKS)/bad_eco.log; then \
+		cat $(ECO_CHECKS)/bad_eco.log; echo "the ECO check passed a bad ECO"; exit 1; fi
+	@grep -q "FAIL eco/pins: .*cam3_awvalid" $(ECO_CHECKS)/bad_eco.log \
+		&& grep -q "FAIL eco/others: .*dn_awvalid" $(ECO_CHECKS)/bad_eco.log \
+		&& grep -q "FAIL eco/changes" $(ECO_CHECKS)/bad_eco.log \
+		|| (cat $(ECO_CHECKS)/bad_eco.log; echo "the ECO check missed a fault of the bad ECO"; exit 1)
+	@echo "the ECO check fails on a pin left behind, a pin moved and too many cells changed, as it should"
+
+tests/cases/bad_eco.def tests/cases/bad_eco_base.def: tests/cases/bad_eco.py
+	$(PYTHON) $<
+
+# Equivalence of the ECO's netlist with the unchanged RTL, as for the base
+ECO_EQ_DIR = $(shell realpath -m build)/eco/eqcheck
+
+eqcheck-eco: $(ECO_BUILD)/eqcheck/equivalent
+
+$(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	$(GATESYN) ref --top marb $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		-o $(ECO_EQ_DIR)/in/ref.v --findings $(ECO_EQ_DIR)/findings.txt $(RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1
+	$(PYTHON) tools/eq_netlist.py $(ECO_NETLIST) $(ECO_EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(ECO_EQ_DIR)/job.yaml
+	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	@grep -o "Verdict: [A-Z]*" $(ECO_EQ_DIR)/run.log
+	touch $@
+
+# Sign-off of the ECO: the ECO on the routed base, its own checks and the
+# proof, then every group of signoff. A check that fails does not stop the
+# others, and the target fails at the end.
+ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eqcheck-eco
+
+signoff-eco:
+	$(MAKE) eco
+	@status=0; for check in $(ECO_OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/marb_eco.toml --record || status=1; \
+	exit $$status
