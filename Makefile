@@ -6,6 +6,7 @@ all: place
 include tools/flow.mk
 -include model/model.mk
 include tools/checks.mk
+include tools/eco.mk
 include tests/queue_states.mk
 
 # Continuous integration: the sign-off command's lock, design, bench,

@@ -364,13 +364,10 @@ def drivers(design, cells):
     return found
 
 
-def check_scan(report, design, cells, stage):
+def trace_chains(design, cells):
+    """Each scan chain's flops in order from its scan_in, with their clock ports."""
     components = design["components"]
     flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
-    plain = [name for name, c in components.items() if re.match(r"DFFHQN", c["master"])]
-    report.item("scan/swap", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops left")
-    if stage != "placed":
-        return
     index = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
     by_net = {net: pins for net, pins in design["nets"].items()}
     driver = drivers(design, cells)
@@ -412,7 +409,7 @@ def check_scan(report, design, cells, stage):
             frontier = following
         return None, None
 
-    chains, covered, broken = [], set(), []
+    chains, broken = [], []
     for chain in range(CORE_CHAINS + RING_CHAINS):
         port = f"scan_in[{chain}]"
         net = design["pins"].get(port, {}).get("net")
@@ -426,18 +423,97 @@ def check_scan(report, design, cells, stage):
         if end != f"scan_out[{chain}]" or not members:
             broken.append(f"{chain} ({len(members)} flops, ends at {end})")
             continue
-        clocks = {clock_port(flop) for flop in members}
-        chains.append((chain, len(members), clocks))
+        chains.append((chain, members, {clock_port(flop) for flop in members}))
+    return chains, broken
+
+
+def check_scan(report, design, cells, stage):
+    components = design["components"]
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [name for name, c in components.items() if re.match(r"DFFHQN", c["master"])]
+    report.item("scan/swap", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops left")
+    if stage not in ("placed", "eco"):
+        return
+    chains, broken = trace_chains(design, cells)
+    covered = set()
+    for _, members, _ in chains:
         covered |= set(members)
     core = [c for c in chains if c[2] == {"clk"}]
     ring = [c for c in chains if c[2] == {"ring_clk"}]
     report.item("scan/chains", not broken and len(core) == CORE_CHAINS and len(ring) == RING_CHAINS,
                 f"{len(core)} chains on clk, {len(ring)} on ring_clk"
                 + (f"; broken: {', '.join(broken)}" if broken else ""))
-    lengths = [length for _, length, _ in core]
+    lengths = [len(members) for _, members, _ in core]
     report.item("scan/balance", bool(lengths) and max(lengths) - min(lengths) <= 2,
                 f"clk chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     report.item("scan/coverage", covered == flops, f"{len(covered)} of {len(flops)} scan flops on a chain")
+
+
+# The ECO against its base
+
+ECO_PORTS = ("cam2", "cam3")
+ECO_CHANGE_LIMIT = 5.0
+
+
+def north_edge_pin(pin, box, notch_x):
+    x1, y1, x2, y2 = pin["box"]
+    return y2 >= box[3] - 1e-6 and pin["layer"] in HORIZONTAL_LAYERS and box[0] <= x1 and x2 <= notch_x
+
+
+def check_eco_pins(report, design, base):
+    box, (notch_x, _) = outline(design["die"])
+    moved = sorted(name for name in design["pins"] if pin_group(name) in ECO_PORTS)
+    off = [name for name in moved if "box" not in design["pins"][name]
+           or not north_edge_pin(design["pins"][name], box, notch_x)]
+    report.item("eco/pins", bool(moved) and not off,
+                f"{len(moved) - len(off)} of {len(moved)} cam2 and cam3 pins on the north edge west of the notch on M5 or M7"
+                + (f" (first off: {off[0]})" if off else ""))
+
+    # The base's order along the west edge, south to north, becomes the
+    # order along the north edge, west to east.
+    placed = [name for name in moved if "box" in design["pins"][name] and "box" in base["pins"].get(name, {})]
+    before = sorted(placed, key=lambda name: base["pins"][name]["box"][1])
+    after = sorted(placed, key=lambda name: design["pins"][name]["box"][0])
+    first = next((a for a, b in zip(before, after) if a != b), None)
+    report.item("eco/order", before == after, "the base's pin order kept along the north edge"
+                + (f" (first out of order: {first})" if first else ""))
+
+    others = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin_group(name) in ECO_PORTS or pin["use"] in ("POWER", "GROUND"):
+            continue
+        old = base["pins"].get(name)
+        if old is None or old.get("layer") != pin.get("layer") or old.get("box") != pin.get("box"):
+            others.append(name)
+    report.item("eco/others", not others, f"{len(others)} other pins moved or changed"
+                + (f" (first {others[0]})" if others else ""))
+
+
+def check_eco_changes(report, design, base):
+    def logic(components):
+        return {name: c for name, c in components.items() if not PHYSICAL.match(c["master"])}
+    before, after = logic(base["components"]), logic(design["components"])
+    added = [name for name in after if name not in before]
+    moved = [name for name in after if name in before and "x" in after[name]
+             and (after[name]["x"], after[name]["y"]) != (before[name].get("x"), before[name].get("y"))]
+    removed = [name for name in before if name not in after]
+    resized = [name for name in after if name in before and name not in moved
+               and after[name]["master"] != before[name]["master"]]
+    share = 100 * (len(added) + len(moved)) / len(before) if before else 100
+    report.item("eco/changes", share <= ECO_CHANGE_LIMIT,
+                f"{len(added)} cells added and {len(moved)} moved, {share:.2f}% of the base's {len(before)}, "
+                f"limit {ECO_CHANGE_LIMIT:g}% ({len(resized)} resized in place, {len(removed)} removed)")
+
+
+def check_eco_chains(report, design, base, cells):
+    after, broken = trace_chains(design, cells)
+    before, _ = trace_chains(base, cells)
+    order = {chain: members for chain, members, _ in before}
+    changed = [str(chain) for chain, members, _ in after if order.get(chain) != members]
+    report.item("eco/chains", not broken and bool(after) and not changed and len(after) == len(before),
+                f"{len(after)} scan chains in the base's order"
+                + (f"; changed: {', '.join(changed)}" if changed else "")
+                + (f"; broken: {', '.join(broken)}" if broken else ""))
 
 
 def propose_outline(netlist, cells):
@@ -470,11 +546,13 @@ def propose_outline(netlist, cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("stage", choices=("floorplan", "placed", "outline"),
-                        help="floorplan: utilization held to 52%%; placed: scan chains too; outline: sizes the L for a netlist")
+    parser.add_argument("stage", choices=("floorplan", "placed", "outline", "eco"),
+                        help="floorplan: utilization held to 52%%; placed: scan chains too; outline: sizes the L for a netlist; "
+                             "eco: the ECO's DEF against the base's (--base)")
     parser.add_argument("file", help="the DEF, or for outline the synthesized netlist")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
-    parser.add_argument("--only", default="", help="comma-separated checks: utilization, outline, notch, macros, keepouts, pins, layers, thresholds, scan")
+    parser.add_argument("--base", help="for eco: the base's routed DEF")
+    parser.add_argument("--only", default="", help="comma-separated checks: utilization, outline, notch, macros, keepouts, pins, layers, thresholds, scan, eco")
     args = parser.parse_args()
     cells = read_lef(CELL_LEFS + [MACRO_LEF])
     if args.stage == "outline":
@@ -493,7 +571,15 @@ def main():
         check_macros(report, design, cells, settings)
     if report.wants("keepouts"):
         check_keepouts(report, design, cells)
-    if report.wants("pins"):
+    if args.stage == "eco":
+        if not args.base:
+            parser.error("eco needs --base")
+        base = read_def(args.base)
+        if report.wants("eco"):
+            check_eco_pins(report, design, base)
+            check_eco_changes(report, design, base)
+            check_eco_chains(report, design, base, cells)
+    elif report.wants("pins"):
         check_pins(report, design)
     if report.wants("layers"):
         check_layers(report, settings)

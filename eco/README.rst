@@ -1,0 +1,57 @@
+The top-level ECO
+=================
+
+The ECO follows the SoC floorplan rework, which pushes the NoC router away
+from our south edge. Camera ports 2 and 3 (``cam2_*`` and ``cam3_*``, fill
+inputs included) move from the north half of the west edge to the north edge
+west of the notch, and the downstream input and output delays rise from 470
+to 588 ps. The RTL, the register file placement, the power grid and the
+clock tree stay frozen.
+
+No RTL patch is needed. The change is physical, so the ECO's netlist is
+proved against the frozen RTL as it stands, and the ECO uses the same
+synthesized netlist for the sign-off's equivalence check.
+
+How it works
+------------
+
+``eco/marb_eco.tcl`` runs on the routed base database
+(``build/flow/orfs/results/asap7/marb/base/6_final.odb``), which it only
+reads. It finds every object by name, pin or position:
+
+#. The fill cells and the placement band that the base keeps along the
+   north edge west of the notch are removed, and global routing starts in
+   incremental mode.
+#. The 888 cam2 and cam3 pins go onto the north edge between 2 um from the
+   west corner and 2 um from the notch, alternating between M5 and M7 on
+   tracks clear of the straps' ends. They keep the base's order, cam2
+   first, each port's pins by name, from west to east.
+#. Each port's boundary flop, and the buffers and inverters between it and
+   its pin, move into the band behind the new pin. A gate on the way (the
+   AND of a ready or valid output with the reset) stays where it is. Every
+   other cell is locked while the placer legalizes them.
+#. Each moved flop's clock pin joins the nearest register leaf of the tree
+   that has room, which near the north edge are the spare leaves of the
+   base. A leaf has room while it drives fewer register pins than the
+   fullest leaf of the base. The scan connections are not touched, so every
+   chain keeps its order.
+#. Slew, capacitance, setup and hold are repaired at SS and FF on the global
+   routes, and only the moved, added and resized cells are legalized.
+#. The wires of every changed net are taken up, global routing ends, and
+   the detailed router wires them again. Fill goes back in and the supplies
+   are connected.
+
+The constraints are ``constraints/marb_func_eco.sdc`` (the functional mode
+with the downstream budget at 588 ps) and ``constraints/marb_shift.sdc``,
+which names ports only and needs no change.
+
+Running it
+----------
+
+``make eco`` builds the base if needed, runs the script into
+``build/eco/`` and merges the GDS. ``make eco-checks`` runs the ECO's own
+checks (core skew in both modes at SS and FF, the downstream margin at
+588 ps, pins and changed cells against the base), and ``make eqcheck-eco``
+proves the netlist against the RTL. ``make signoff-eco`` runs all of these
+and then the sign-off of the level ``marb_eco`` (``signoff/marb_eco.toml``).
+The trial on the present base is recorded in ``runs/eco_trial.rst``.

@@ -1,0 +1,543 @@
+# ECO of marb: camera ports 2 and 3 to the north edge west of the notch
+# Runs on the routed base database and writes the ECO's own. Every object is
+# found by name, pin or position, never by a count of the base.
+
+# Libraries and base
+define_corners slow fast
+foreach lib $::env(MARB_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(MARB_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(MARB_BASE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(MARB_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(MARB_DONT_USE)
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        puts [format "eco: %s %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+}
+
+# Instances that carry logic: fill, decap and taps aside
+proc logic_cell {inst} {
+    return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+# Base figures
+extract_parasitics -for_timing -ext_model_file $rules
+report_slack base
+set base_cells 0
+set base_places [dict create]
+foreach inst [$block getInsts] {
+    if {![logic_cell $inst]} {
+        continue
+    }
+    incr base_cells
+    dict set base_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+puts "eco: $base_cells logic cells in the base"
+
+# Outline
+# The notch corner is the one vertex of the L inside the bounding box.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_top [microns [$die yMax]]
+set core_left [microns [$core xMin]]
+set core_top [microns [$core yMax]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        set notch_x [microns $x]
+    }
+}
+set core_notch_x [expr {$notch_x - ($die_top - $core_top)}]
+
+# Fill and the band along the north edge
+# The base keeps a placement blockage along the north edge west of the
+# notch for the moved cells. It is lifted here.
+remove_fillers
+set band_bottom ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] >= [$core yMax] && [$box xMin] <= [$core xMin] && [microns [$box xMax]] <= $notch_x} {
+        set band_bottom [microns [$box yMin]]
+        puts [format "eco: placement band lifted, %.2f um deep" [expr {$core_top - $band_bottom}]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {$band_bottom eq ""} {
+    error "eco: the base keeps no placement band along the north edge"
+}
+global_route -start_incremental
+
+# Ports, boundary flops and the buffers between them
+# An input is followed through buffers and inverters to the flops it feeds,
+# an output back to the flop that drives it. A gate on the way (the AND of
+# ready or valid with the reset) stays where it is.
+proc single_input {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The ports in the base's order along the west edge, from south to north
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^cam[23]_} [$bterm getName]]} {
+        lappend ports [list [[$bterm getBBox] yMin] [$bterm getName]]
+    }
+}
+set ports [lmap entry [lsort -integer -index 0 $ports] { lindex $entry 1 }]
+set port_cells [dict create]
+set flops {}
+foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set cells {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        set frontier [list $net]
+        while {[llength $frontier] > 0} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm getIoType] ne "INPUT" || ![logic_cell $inst]} {
+                        continue
+                    }
+                    if {[[$inst getMaster] isSequential]} {
+                        lappend cells $inst
+                        lappend flops $inst
+                    } elseif {[single_input $inst]} {
+                        lappend cells $inst
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    } else {
+        while {[set inst [driver_of $net]] ne ""} {
+            lappend cells $inst
+            if {[[$inst getMaster] isSequential]} {
+                lappend flops $inst
+                break
+            }
+            if {![single_input $inst]} {
+                set cells [lrange $cells 0 end-1]
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    dict set port_cells $port [lsort -unique $cells]
+}
+set flops [lsort -unique $flops]
+set moved [lsort -unique [concat {*}[dict values $port_cells]]]
+puts "eco: [llength $ports] ports, [llength $flops] boundary flops, [expr {[llength $moved] - [llength $flops]}] buffers and inverters to move"
+
+# Clock arrivals of the base
+# The latency of every register leaf and of every flop to be moved, late and
+# at SS, as the base has them.
+proc register_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && ![string match BUF* [$master getName]]
+        && ![string match ICG* [$master getName]]}]
+}
+
+proc clock_leaves {port} {
+    set block [ord::get_db_block]
+    set frontier [list [[$block findBTerm $port] getNet]]
+    set leaves {}
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            set driver ""
+            set registers 0
+            set others 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    set driver $inst
+                } elseif {[register_pin $iterm]} {
+                    incr registers
+                } else {
+                    incr others
+                    if {[string match BUF* [[$inst getMaster] getName]]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            if {$registers > 0 && $others == 0 && $driver ne ""} {
+                lappend leaves [list $net $driver $registers]
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set leaves [clock_leaves clk]
+set leaf_latency [dict create]
+foreach leaf $leaves {
+    lassign $leaf net driver registers
+    dict set leaf_latency [$net getName] [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+}
+set flop_latency [dict create]
+foreach flop $flops {
+    dict set flop_latency [$flop getName] [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+}
+
+# Pins
+# The ports keep their base order, south to north becoming west to east,
+# along the north edge between the corner gaps. Pins alternate
+# between M5 and M7 on free tracks, clear of the straps' ends.
+set corner_gap 2.0
+set pin_length 0.096
+set strap_clearance 0.2
+set edge_from [expr {0.0 + $corner_gap}]
+set edge_to [expr {$notch_x - $corner_gap}]
+
+proc free_tracks {layer_name from to top clearance} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    lassign [$grid getGridPatternX 0] origin count pitch
+    set half [expr {[microns [$layer getWidth]] / 2}]
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name
+                    && [microns [$box yMax]] > $top - 2.0} {
+                    lappend straps [list [microns [$box xMin]] [microns [$box xMax]]]
+                }
+            }
+        }
+    }
+    set tracks {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x [microns [expr {$origin + $index * $pitch}]]
+        if {$x < $from || $x > $to} {
+            continue
+        }
+        set clear 1
+        foreach strap $straps {
+            lassign $strap low high
+            if {$x + $half + $clearance > $low && $x - $half - $clearance < $high} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend tracks $x
+        }
+    }
+    return $tracks
+}
+
+# The free track nearest to x and east of the last pin, taken from the list
+proc take_nearest {tracks_name x after} {
+    upvar $tracks_name tracks
+    set best -1
+    set index 0
+    foreach track $tracks {
+        if {$track > $after && ($best < 0 || abs($track - $x) < abs([lindex $tracks $best] - $x))} {
+            set best $index
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "eco: no free track left near $x"
+    }
+    set track [lindex $tracks $best]
+    set tracks [lreplace $tracks $best $best]
+    return $track
+}
+
+set layers {M5 M7}
+set free [dict create]
+foreach layer $layers {
+    dict set free $layer [free_tracks $layer $edge_from $edge_to $die_top $strap_clearance]
+}
+set step [expr {($edge_to - $edge_from) / [llength $ports]}]
+set pin_x [dict create]
+set last_x 0.0
+set index 0
+foreach port $ports {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set tracks [dict get $free $layer]
+    set x [take_nearest tracks [expr {$edge_from + ($index + 0.5) * $step}] $last_x]
+    set last_x $x
+    dict set free $layer $tracks
+    set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    place_pin -pin_name $port -layer $layer -location [list $x [expr {$die_top - $pin_length / 2}]] \
+        -pin_size [list $width $pin_length]
+    dict set pin_x $port $x
+    incr index
+}
+puts [format "eco: %d pins on the north edge from x = %.2f to %.2f um on M5 and M7" \
+    [llength $ports] $edge_from $edge_to]
+
+# Cells to the pins
+# The band's rows are filled evenly, with each port's cells in turn from
+# west to east and spaced out to the band's length, so that every cell lands
+# near its pin. The placer then legalizes them around the taps with every
+# other cell locked.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set band_rows [expr {int(($core_top - $band_bottom) / $row_height + 1e-6)}]
+set cursors [lrepeat $band_rows $core_left]
+set moved_width 0.0
+foreach inst $moved {
+    set moved_width [expr {$moved_width + [microns [[$inst getMaster] getWidth]]}]
+}
+set spread [expr {($core_notch_x - $core_left) * $band_rows / $moved_width}]
+foreach port $ports {
+    foreach inst [dict get $port_cells $port] {
+        set row 0
+        for {set index 1} {$index < $band_rows} {incr index} {
+            if {[lindex $cursors $index] < [lindex $cursors $row]} {
+                set row $index
+            }
+        }
+        set x [expr {ceil([lindex $cursors $row] / $site_width - 1e-6) * $site_width}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round(($core_top - ($row + 1) * $row_height) * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lset cursors $row [expr {$x + $spread * [microns [[$inst getMaster] getWidth]]}]
+    }
+}
+puts [format "eco: cells spread over %d rows of the band at a density of %.2f" $band_rows [expr {1.0 / $spread}]]
+
+proc lock_others {changed} {
+    set keep [dict create]
+    foreach inst $changed {
+        dict set keep [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set locked [lock_others $moved]
+detailed_placement
+unlock $locked
+
+# Clock
+# Each moved flop joins a spare leaf of the base with room, the nearest by
+# distance with every picosecond that the leaf comes later than the flop's
+# own leaf counted as 2 um, since a later clock needs more hold delay on the
+# input paths. A leaf has room while it drives fewer register pins than the
+# fullest leaf of the base. Should no spare have room, any leaf may serve.
+set leaf_limit [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 2 }]]
+set latency_weight 2.0
+set loads [dict create]
+set leaf_places [dict create]
+set spares {}
+foreach leaf $leaves {
+    lassign $leaf net driver registers
+    dict set loads [$net getName] $registers
+    dict set leaf_places [$net getName] [center $driver]
+    if {[string match clock_spare_leaf* [$driver getName]]} {
+        lappend spares [$net getName]
+    }
+}
+if {[llength $spares] == 0} {
+    error "eco: the base keeps no spare clock leaves"
+}
+
+proc best_leaf {candidates flop} {
+    upvar loads loads leaf_places leaf_places leaf_latency leaf_latency flop_latency flop_latency
+    upvar leaf_limit leaf_limit latency_weight latency_weight
+    lassign [center $flop] x y
+    set own [dict get $flop_latency [$flop getName]]
+    set best ""
+    foreach name $candidates {
+        if {[dict get $loads $name] >= $leaf_limit} {
+            continue
+        }
+        lassign [dict get $leaf_places $name] leaf_x leaf_y
+        set late [expr {max(0.0, [dict get $leaf_latency $name] - $own)}]
+        set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $latency_weight * $late}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $name
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set clock_nets [dict create]
+set elsewhere 0
+foreach flop [lsort -command {apply {{a b} {
+    expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
+}}} $flops] {
+    set best [best_leaf $spares $flop]
+    if {$best eq ""} {
+        set best [best_leaf [dict keys $loads] $flop]
+        incr elsewhere
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf has room for [$flop getName]"
+    }
+    set clock_pin [$flop findITerm CLK]
+    set old [$clock_pin getNet]
+    dict incr loads [$old getName] -1
+    dict set clock_nets [$old getName] 1
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    dict incr loads $best
+    dict set clock_nets $best 1
+}
+set used [lsearch -all -inline -glob [dict keys $clock_nets] clock_spare*]
+puts "eco: [llength $flops] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, leaves of up to $leaf_limit register pins"
+puts "eco: spare leaf loads [lmap name $spares { dict get $loads $name }]"
+
+# Repair
+# Setup and hold at both corners, on parasitics of the global routes.
+estimate_parasitics -global_routing
+report_slack moved
+repair_design
+repair_timing -setup -repair_tns 100
+
+# The moved flops now sit next to their pins, so the input paths lose the
+# wire delay that held them in the base. The delay cells, which the layout
+# otherwise leaves out, are freed for this repair so that each such path
+# takes one or two cells rather than five buffers.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+report_slack repaired
+
+# Legal placement of what moved, was added or was resized
+set changed {}
+foreach inst [$block getInsts] {
+    if {![logic_cell $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $base_places $name]
+        || [lrange [dict get $base_places $name] 0 1] ne [$inst getLocation]
+        || [lindex [dict get $base_places $name] 2] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set locked [lock_others $changed]
+detailed_placement
+unlock $locked
+check_placement
+
+# Wires of the changed nets
+set touched $clock_nets
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach port $ports {
+    dict set touched [[[$block findBTerm $port] getNet] getName] 1
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: wires of [dict size $touched] nets taken up for routing"
+global_route -end_incremental
+
+# Routing
+detailed_route -output_drc $::env(MARB_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+
+# Fill and supplies
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fill [$master getName]
+        }
+    }
+}
+filler_placement $fill
+global_connect
+check_placement
+
+# Figures
+set added 0
+set moved_cells 0
+set resized 0
+set eco_cells 0
+foreach inst [$block getInsts] {
+    if {![logic_cell $inst]} {
+        continue
+    }
+    incr eco_cells
+    set name [$inst getName]
+    if {![dict exists $base_places $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $base_places $name] x y master
+    if {[list $x $y] ne [$inst getLocation]} {
+        incr moved_cells
+    } elseif {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set changed_share [expr {100.0 * ($added + $moved_cells) / $base_cells}]
+puts [format "eco: %d cells added, %d moved, %d resized in place, %d removed: %.2f%% of %d base cells added or moved" \
+    $added $moved_cells $resized [expr {$base_cells + $added - $eco_cells}] $changed_share $base_cells]
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_slack final
+report_clock_skew -clocks clk
+puts "eco: [expr {[clock seconds] - $start_time}] s"
+
+write_db $::env(MARB_ECO_ODB)
+write_def $::env(MARB_ECO_DEF)
+write_verilog -remove_cells {TAPCELL*} $::env(MARB_ECO_VERILOG)
