@@ -1,0 +1,186 @@
+# Hand-off views of each level, included by the Makefile
+# laypnr writes the abstract, the netlist, the parasitics and the timing
+# models from the level's routed database, one session for each corner and
+# mode. openroad, sta and KLayout then read every view back.
+
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+STA ?= sta
+PYTHON ?= python3
+HANDOFF_THREADS ?= 4
+
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+handoff_libs_ss = $(SLOW_LIBS)
+handoff_libs_ff = $(FAST_LIBS)
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+HANDOFF_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+HANDOFF_LAYERS := $(ASAP7_DIR)/KLayout/asap7.lyp
+
+# Levels
+# Each level names its design, its routed database, DEF and GDS, and the
+# SDC of each mode. The ECO revision takes its database from the ECO's own
+# rules and joins make handoff with HANDOFF_LEVELS += marb_eco. These names
+# are read when a rule runs (second expansion), so they may be set after
+# this file is included.
+HANDOFF_LEVELS ?= marb
+
+marb_DESIGN := marb
+marb_ODB := $(FINAL_ODB)
+marb_DEF := $(FINAL_DEF)
+marb_GDS := $(ORFS_RESULTS)/6_final.gds
+marb_SDC_func := constraints/marb_func.sdc
+marb_SDC_shift := constraints/marb_shift.sdc
+
+marb_eco_DESIGN ?= marb
+marb_eco_ODB ?= $(ECO_ODB)
+marb_eco_DEF ?= $(ECO_DEF)
+marb_eco_GDS ?= $(ECO_GDS)
+marb_eco_SDC_func ?= constraints/marb_func_eco.sdc
+marb_eco_SDC_shift ?= constraints/marb_shift.sdc
+
+.SECONDEXPANSION:
+.PHONY: handoff handoff-bad
+handoff: $$(addprefix handoff-,$$(HANDOFF_LEVELS))
+
+# Timing model and SPEF of one level at one corner and mode
+# $(1) level, $(2) mode, $(3) corner. The functional session extracts and
+# writes the corner's SPEF, and the shift session reads it.
+define handoff_timing
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef) &: \
+		$(HANDOFF_DIR)/$(1)/$(1).odb $(HANDOFF_DIR)/$(1)/work/model_$(2).sdc flow/handoff_timing.tcl \
+		$(if $(filter func,$(2)),,$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef)
+	MARB_LIBS='$$(handoff_libs_$(3))' MARB_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb \
+		MARB_SDC=$(HANDOFF_DIR)/$(1)/work/model_$(2).sdc FLOW_HOME=$(FLOW_HOME) \
+		MARB_EXTRACT=$(if $(filter func,$(2)),1,0) MARB_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+		MARB_LIBRARY=$(1)_$(2)_$(3) MARB_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib \
+		$(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_timing.tcl \
+		> $(HANDOFF_DIR)/$(1)/logs/timing_$(2)_$(3).log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/$(1)/logs/timing_$(2)_$(3).log; exit 1)
+
+# Netlist, SPEF, SDC and model read back at one corner and mode
+$(HANDOFF_DIR)/$(1)/logs/timing_check_$(2)_$(3).pass: $(HANDOFF_DIR)/$(1)/$(1).v \
+		$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+		$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib flow/handoff_timing_check.tcl
+	@rm -f $$@
+	MARB_LIBS='$$(handoff_libs_$(3))' MARB_VERILOG=$(HANDOFF_DIR)/$(1)/$(1).v MARB_DESIGN=$$($(1)_DESIGN) \
+		MARB_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef MARB_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+		MARB_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib MARB_LIBRARY=$(1)_$(2)_$(3) \
+		MARB_MODE=$(2) MARB_CORNER=$(3) \
+		$(STA) -exit flow/handoff_timing_check.tcl > $(HANDOFF_DIR)/$(1)/logs/timing_check_$(2)_$(3).log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/$(1)/logs/timing_check_$(2)_$(3).log; exit 1)
+	@grep -h "^Slack\|^PASS" $(HANDOFF_DIR)/$(1)/logs/timing_check_$(2)_$(3).log
+	@touch $$@
+endef
+
+# The views of one level, $(1)
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/views.sha256
+
+$(HANDOFF_DIR)/$(1)/$(1).odb: $$$$($(1)_ODB)
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/work
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).def: $$$$($(1)_DEF)
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/work
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$$$($(1)_GDS)
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/work
+	cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc: $$$$($(1)_SDC_$(mode))
+	@mkdir -p $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/work
+	cp $$< $$@
+
+# The models' SDC leaves out set_driving_cell, since write_timing_model
+# would add the input driver's delay to every arc from the clock port.
+$(HANDOFF_DIR)/$(1)/work/model_$(mode).sdc: $$$$($(1)_SDC_$(mode))
+	@mkdir -p $(HANDOFF_DIR)/$(1)/work
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	@! grep -n "set_driving_cell" $$@ || (echo "$$@ still sets a driving cell"; rm -f $$@; exit 1)
+)
+
+# Abstract and netlist
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v &: $(HANDOFF_DIR)/$(1)/$(1).odb flow/handoff_abstract.tcl
+	MARB_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb MARB_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
+		MARB_VERILOG=$(HANDOFF_DIR)/$(1)/$(1).v \
+		$(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_abstract.tcl \
+		> $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/$(1)/logs/abstract.log; exit 1)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_timing,$(1),$(mode),$(corner)))))
+
+# Read-backs
+$(HANDOFF_DIR)/$(1)/logs/layout_check.pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).def \
+		flow/handoff_layout_check.tcl
+	@rm -f $$@
+	MARB_TECH_LEF=$(HANDOFF_TECH_LEF) MARB_CELL_LEFS='$(HANDOFF_CELL_LEFS)' \
+		MARB_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef MARB_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
+		$(OPENROAD) -exit flow/handoff_layout_check.tcl > $(HANDOFF_DIR)/$(1)/logs/layout_check.log 2>&1 \
+		|| (grep "FAIL" $(HANDOFF_DIR)/$(1)/logs/layout_check.log | head -20; \
+		tail -5 $(HANDOFF_DIR)/$(1)/logs/layout_check.log; exit 1)
+	@grep -h "^PASS" $(HANDOFF_DIR)/$(1)/logs/layout_check.log
+	@touch $$@
+
+$(HANDOFF_DIR)/$(1)/logs/gds_check.pass: $(HANDOFF_DIR)/$(1)/$(1).gds flow/handoff_gds.py
+	@rm -f $$@
+	$(PYTHON) flow/handoff_gds.py $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_LAYERS) $$($(1)_DESIGN) \
+		> $(HANDOFF_DIR)/$(1)/logs/gds_check.log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/$(1)/logs/gds_check.log; exit 1)
+	@grep -h "^PASS" $(HANDOFF_DIR)/$(1)/logs/gds_check.log
+	@touch $$@
+
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1)/logs/model_check_$(mode).pass: $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ss.lib \
+		$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ff.lib flow/handoff_model_check.tcl
+	@rm -f $$@
+	MARB_DESIGN=$$($(1)_DESIGN) MARB_SLOW_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ss.lib \
+		MARB_FAST_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ff.lib MARB_WORK=$(HANDOFF_DIR)/$(1)/work \
+		$(STA) -exit flow/handoff_model_check.tcl > $(HANDOFF_DIR)/$(1)/logs/model_check_$(mode).log 2>&1 \
+		|| (grep "FAIL" $(HANDOFF_DIR)/$(1)/logs/model_check_$(mode).log | head -10; exit 1)
+	@grep -h "^Model\|^PASS" $(HANDOFF_DIR)/$(1)/logs/model_check_$(mode).log
+	@touch $$@
+)
+
+# Checksums and sizes of the views, once every read-back has passed
+$(1)_VIEWS := $(1).gds $(1).lef $(1).v $(1).odb $(1).def \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib))
+$(1)_CHECKS := layout_check gds_check $(foreach mode,$(HANDOFF_MODES),model_check_$(mode) \
+	$(foreach corner,$(HANDOFF_CORNERS),timing_check_$(mode)_$(corner)))
+
+$(HANDOFF_DIR)/$(1)/views.sha256: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_VIEWS)) \
+		$$(patsubst %,$(HANDOFF_DIR)/$(1)/logs/%.pass,$$($(1)_CHECKS))
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $$($(1)_VIEWS) > views.sha256 && ls -l $$($(1)_VIEWS)
+endef
+
+$(foreach level,marb marb_eco,$(eval $(call handoff_level,$(level))))
+
+# The read-backs must fail on a notch that the abstract blocks and on a fast
+# model that carries the slow corner's delays.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+handoff-bad: $(HANDOFF_DIR)/marb/marb.lef $(HANDOFF_DIR)/marb/marb.def $(HANDOFF_DIR)/marb/marb_func_ss.lib
+	@mkdir -p $(HANDOFF_BAD)
+	sed 's/^  OBS$$/  OBS\n    LAYER M3 ;\n      RECT 150.000 150.000 160.000 160.000 ;/' \
+		$(HANDOFF_DIR)/marb/marb.lef > $(HANDOFF_BAD)/notch_blocked.lef
+	sed 's/^library (marb_func_ss)/library (marb_func_ff)/' \
+		$(HANDOFF_DIR)/marb/marb_func_ss.lib > $(HANDOFF_BAD)/slow_as_fast.lib
+	@if MARB_TECH_LEF=$(HANDOFF_TECH_LEF) MARB_CELL_LEFS='$(HANDOFF_CELL_LEFS)' \
+		MARB_LEF=$(HANDOFF_BAD)/notch_blocked.lef MARB_DEF=$(HANDOFF_DIR)/marb/marb.def \
+		$(OPENROAD) -exit flow/handoff_layout_check.tcl > $(HANDOFF_BAD)/layout_check.log 2>&1; then \
+		echo "the abstract read-back passed an obstruction in the notch"; exit 1; fi
+	@grep -h "^FAIL" $(HANDOFF_BAD)/layout_check.log
+	@if MARB_DESIGN=marb MARB_SLOW_MODEL=$(HANDOFF_DIR)/marb/marb_func_ss.lib \
+		MARB_FAST_MODEL=$(HANDOFF_BAD)/slow_as_fast.lib MARB_WORK=$(HANDOFF_BAD) \
+		$(STA) -exit flow/handoff_model_check.tcl > $(HANDOFF_BAD)/model_check.log 2>&1; then \
+		echo "the model read-back passed a fast model with the slow delays"; exit 1; fi
+	@grep -h "^FAIL" $(HANDOFF_BAD)/model_check.log | tail -3
