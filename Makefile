@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/eco.mk
 include tests/queue_states.mk
+include tools/handoff.mk
 
 # Continuous integration: the sign-off command's lock, design, bench,
 # coverage and mutant checks, then the flow through placement with its own

@@ -1,0 +1,60 @@
+"""Read-back of a level's GDS: top cell, outline, empty cells and the notch."""
+import re
+import sys
+
+import klayout.db as db
+
+gds_file, properties_file, design = sys.argv[1:4]
+outline_layer = db.LayerInfo(235, 0)
+
+layout = db.Layout()
+layout.read(gds_file)
+failures = []
+
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [design]:
+    sys.exit(f"FAIL gds: top cells {tops}, expected {design} alone")
+top = layout.top_cell()
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+print(f"GDS: top cell {design}, {layout.cells()} cells, {len(layout.layer_indexes())} layers, "
+      f"database unit {layout.dbu} um")
+print(f"GDS: cells without shapes: {', '.join(empty) if empty else 'none'}")
+
+# Outline and notch
+outline_index = layout.find_layer(outline_layer)
+if outline_index is None:
+    sys.exit(f"FAIL gds: no outline on {outline_layer}")
+outline = db.Region(top.begin_shapes_rec(outline_index)).merged()
+if outline.count() != 1:
+    sys.exit(f"FAIL gds: {outline.count()} outline polygons on {outline_layer}")
+polygon = next(iter(outline.each()))
+box = outline.bbox()
+notch = db.Region(box) - outline
+print(f"GDS: outline {polygon.num_points()} corners, bounding box {box.to_dtype(layout.dbu)}, "
+      f"notch {notch.area() * layout.dbu ** 2:.1f} um2")
+
+# Layers of the kit, as its layer properties name them
+kit_layers = set()
+with open(properties_file) as properties:
+    for match in re.finditer(r"<source>(\d+)/(\d+)@", properties.read()):
+        kit_layers.add((int(match.group(1)), int(match.group(2))))
+
+# Shapes that reach into the notch, layer by layer
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if notch.is_empty():
+        break
+    found = db.Region(top.begin_shapes_rec_touching(index, notch.bbox())) & notch
+    if found.is_empty():
+        continue
+    area = found.area() * layout.dbu ** 2
+    if (info.layer, info.datatype) in kit_layers:
+        failures.append(f"{info} covers {area:.1f} um2 of the notch")
+    else:
+        print(f"GDS: {info}, which the kit does not name, covers {area:.1f} um2 of the notch")
+
+for failure in failures:
+    print(f"FAIL gds: {failure}")
+if failures:
+    sys.exit(1)
+print("PASS gds: one top cell, an outline with a notch, and no layer of the kit in the notch")
