@@ -192,6 +192,7 @@ Open
   sign-off command times them. The shift slack above covers the rest.
 - In the functional mode sta lists ``rst_n`` and ``ring_rst_n`` as inputs
   without an input delay. They are bounded by ``set_max_delay`` only.
-- The hand-off SDCs source the sign-off command's helper for the port
-  budgets' reference registers, so a reader needs it too.
+- The hand-off SDCs source the sign-off command's SDC procedures
+  (``/opt/signoff/sdc.tcl``) for the port budgets' reference registers, so
+  a reader needs that file too.
 - The pins carry no antenna areas.
