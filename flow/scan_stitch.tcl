@@ -2,7 +2,9 @@
 # Sixteen chains on clk and one on ring_clk. The flops of each clock are
 # ordered along a serpentine of vertical columns over the placement and cut
 # into chains of equal length, so that each chain covers one region and each
-# link is short. No chain ends on a synchronizer's first stage.
+# link is short. No chain ends on a synchronizer's first stage. This fixes
+# which flops form each chain. Their order within it is made again along the
+# clock leaves once the tree stands (scan_restitch.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::column_width 10.0
