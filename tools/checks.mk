@@ -126,3 +126,31 @@ check-random-start:
 			|| grep -q "BENCH FAIL" $(RANDOM_START)/seed_$$seed.log; then failed=1; fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "check-random-start: PASS"; else echo "check-random-start: FAIL"; exit 1; fi
+
+# Hold buffers by kind of path and by the stage that added them, with the
+# worst hold slack of each mode and corner. The databases are only read.
+HOLD_RESULTS ?= $(ORFS_RESULTS)
+HOLD_STAGES := 3_6_place_repair_timing 4_cts 5_1_grt 5_2_route_drt 5_2_route
+HOLD_DIR := $(CHECKS_BUILD)/hold
+
+.PHONY: hold-census
+hold-census:
+	$(call need,$(HOLD_RESULTS)/6_final.odb,hold-census)
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@for stage in $(HOLD_STAGES); do \
+		MARB_ODB=$(HOLD_RESULTS)/$$stage.odb MARB_NAMES=$(HOLD_DIR)/$$stage.names \
+			$(LAYPNR) -exit flow/checks/hold_census.tcl > $(HOLD_DIR)/names_$$stage.log 2>&1 \
+			|| { tail -5 $(HOLD_DIR)/names_$$stage.log; echo "hold-census: FAIL at $$stage"; exit 1; }; \
+	done
+	@for mode in func shift; do for corner in slow fast; do \
+		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		log=$(HOLD_DIR)/census_$${mode}_$$corner.log; \
+		MARB_ODB=$(HOLD_RESULTS)/6_final.odb MARB_LIBS="$$libs" MARB_SDC=constraints/marb_$$mode.sdc \
+			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			MARB_STAGE_NAMES="$(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_DIR)/$(stage).names)" \
+			$(LAYPNR) -threads $(CHECK_THREADS) -exit flow/checks/hold_census.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; echo "hold-census: FAIL $$mode $$corner"; exit 1; }; \
+		grep -q "worst hold slack" $$log || { echo "hold-census: FAIL $$mode $$corner, no result in $$log"; exit 1; }; \
+	done; done
+	@grep -h "hold census" $(HOLD_DIR)/census_func_fast.log | grep -v "worst hold slack"
+	@grep -h "worst hold slack" $(HOLD_DIR)/census_*.log
