@@ -193,7 +193,7 @@ builds.
 With the chains in placement order the margin cost about 6,600 buffers,
 5,400 of them on scan links just short of it. With the chains along the
 leaves it costs 84, and it spares the routed database any repair. The
-repair after global routing left +15.0 ps on estimated wires in both 15 ps
+repair after global routing left +15.0 and +15.1 ps on estimated wires in the 15 ps
 builds, and routing and extraction took 7 to 11 ps off that. We keep 15 ps
 for that reason. The two 5 ps builds also came out with less setup slack
 (+37.6 and +56.5 ps against +83.5 and +87.2 ps), which we have not traced. The
