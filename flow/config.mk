@@ -41,7 +41,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Scan chains are stitched right after global placement, by location.
+# Scan chains are stitched right after global placement, by location, and
+# stitched again along the clock leaves once the tree stands.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -61,6 +62,10 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
 	-buf_list "BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
 	-no_inverters -max_skew 50 -max_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired 15 ps beyond the SDC's uncertainty after the tree and
+# after global routing, whose wires are estimates. Routing and extraction
+# took 7 to 11 ps off the slack that those repairs left, and with 5 ps the
+# routed database needed about 1,200 more buffers (runs/hold_repair.rst).
 export HOLD_SLACK_MARGIN = 15
 
 # Routing

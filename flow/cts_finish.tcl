@@ -252,6 +252,9 @@ set_dont_touch [get_cells [concat $spares $macro_leaves]]
 puts [format "clock tree: %d spare leaves at %.2f um pitch south of the ECO band, %d register clock pins each, room for %d of the %d flops that the ECO moves" \
     $spare_count $spare_pitch $spare_sinks [expr {$spare_count * $spare_room}] [llength $eco_flops]]
 
+# Scan chains along the leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Timing after the tree
 set ::clock_tree_built 1
 read_sdc $::env(MARB_SDC)
