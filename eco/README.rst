@@ -24,22 +24,30 @@ reads. It finds every object by name, pin or position:
    incremental mode.
 #. The 888 cam2 and cam3 pins go onto the north edge between 2 um from the
    west corner and 2 um from the notch, alternating between M5 and M7 on
-   tracks clear of the straps' ends. They keep the base's order, cam2
-   first, each port's pins by name, from west to east.
-#. Each port's boundary flop, and the buffers and inverters between it and
-   its pin, move into the band behind the new pin. A gate on the way (the
-   AND of a ready or valid output with the reset) stays where it is. Every
-   other cell is locked while the placer legalizes them.
-#. Each moved flop's clock pin joins the nearest register leaf of the tree
-   that has room, which near the north edge are the spare leaves of the
-   base. A leaf has room while it drives fewer register pins than the
-   fullest leaf of the base. The scan connections are not touched, so every
-   chain keeps its order.
+   tracks clear of the straps' ends. They keep the base's order, so the
+   west edge from south to north becomes the north edge from west to east,
+   with cam2 first.
+#. Each port's boundary flop, its port buffer and any inverters between
+   them move into the band behind the new pin. The other buffers on that
+   path served the wire to the west edge and its hold, and are removed. A
+   gate on the way (the AND of a ready or valid output with the reset) stays
+   where it is. Every other cell is locked while the placer legalizes the
+   moved ones.
+#. Each moved flop's clock pin joins a spare leaf of the base that has
+   room. The nearest one is taken, with every picosecond that the spare
+   comes later than the flop's own leaf counted as 2 um of distance, since a
+   later clock needs more hold delay on the short input paths. A leaf has
+   room while it drives fewer register pins than the fullest leaf of the
+   base. The scan connections are not touched, so every chain keeps its
+   order.
 #. Slew, capacitance, setup and hold are repaired at SS and FF on the global
-   routes, and only the moved, added and resized cells are legalized.
-#. The wires of every changed net are taken up, global routing ends, and
-   the detailed router wires them again. Fill goes back in and the supplies
-   are connected.
+   routes. Hold repair may use the delay cells (HB1 to HB4), which the
+   layout otherwise leaves out.
+#. The moved, added and resized cells are legalized with every other cell
+   locked, the wires of every changed net are taken up, global routing ends,
+   and the detailed router wires them again. Whatever then misses on
+   extracted parasitics is repaired once more and routed the same way.
+#. Fill goes back in and the supplies are connected.
 
 The constraints are ``constraints/marb_func_eco.sdc`` (the functional mode
 with the downstream budget at 588 ps) and ``constraints/marb_shift.sdc``,

@@ -41,18 +41,22 @@ proc logic_cell {inst} {
     return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}]
 }
 
+# Places and masters of the logic cells
+proc snapshot {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[logic_cell $inst]} {
+            dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        }
+    }
+    return $places
+}
+
 # Base figures
 extract_parasitics -for_timing -ext_model_file $rules
 report_slack base
-set base_cells 0
-set base_places [dict create]
-foreach inst [$block getInsts] {
-    if {![logic_cell $inst]} {
-        continue
-    }
-    incr base_cells
-    dict set base_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set base_places [snapshot]
+set base_cells [dict size $base_places]
 puts "eco: $base_cells logic cells in the base"
 
 # Outline
@@ -113,14 +117,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 set ports [lmap entry [lsort -integer -index 0 $ports] { lindex $entry 1 }]
+proc plain_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
 set port_cells [dict create]
 set flops {}
+set stale {}
 foreach port $ports {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set cells {}
     if {[$bterm getIoType] eq "INPUT"} {
         set frontier [list $net]
+        set depth 0
         while {[llength $frontier] > 0} {
             set next {}
             foreach net $frontier {
@@ -133,32 +143,44 @@ foreach port $ports {
                         lappend cells $inst
                         lappend flops $inst
                     } elseif {[single_input $inst]} {
-                        lappend cells $inst
+                        if {$depth > 0 && [plain_buffer $inst]} {
+                            lappend stale $inst
+                        } else {
+                            lappend cells $inst
+                        }
                         lappend next [[$inst findITerm Y] getNet]
                     }
                 }
             }
             set frontier $next
+            incr depth
         }
     } else {
+        set depth 0
         while {[set inst [driver_of $net]] ne ""} {
-            lappend cells $inst
             if {[[$inst getMaster] isSequential]} {
+                lappend cells $inst
                 lappend flops $inst
                 break
             }
             if {![single_input $inst]} {
-                set cells [lrange $cells 0 end-1]
                 break
             }
+            if {$depth > 0 && [plain_buffer $inst]} {
+                lappend stale $inst
+            } else {
+                lappend cells $inst
+            }
             set net [[$inst findITerm A] getNet]
+            incr depth
         }
     }
     dict set port_cells $port [lsort -unique $cells]
 }
 set flops [lsort -unique $flops]
+set stale [lsort -unique $stale]
 set moved [lsort -unique [concat {*}[dict values $port_cells]]]
-puts "eco: [llength $ports] ports, [llength $flops] boundary flops, [expr {[llength $moved] - [llength $flops]}] buffers and inverters to move"
+puts "eco: [llength $ports] ports, [llength $flops] boundary flops, [expr {[llength $moved] - [llength $flops]}] port buffers and inverters to move, [llength $stale] buffers between them to remove"
 
 # Clock arrivals of the base
 # The latency of every register leaf and of every flop to be moved, late and
@@ -308,6 +330,14 @@ foreach port $ports {
 puts [format "eco: %d pins on the north edge from x = %.2f to %.2f um on M5 and M7" \
     [llength $ports] $edge_from $edge_to]
 
+# Buffers of the west edge
+# Repair put buffers between each port buffer and its flop for the wires to
+# the west edge and for hold over them. They are taken out, and the repair
+# below sizes the short paths at the north edge afresh.
+if {[llength $stale] > 0} {
+    remove_buffers {*}[lmap inst $stale { $inst getName }]
+}
+
 # Cells to the pins
 # The band's rows are filled evenly, with each port's cells in turn from
 # west to east and spaced out to the band's length, so that every cell lands
@@ -433,66 +463,107 @@ set used [lsearch -all -inline -glob [dict keys $clock_nets] clock_spare*]
 puts "eco: [llength $flops] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, leaves of up to $leaf_limit register pins"
 puts "eco: spare leaf loads [lmap name $spares { dict get $loads $name }]"
 
+# Legal placement and routing of what changed
+# Cells that are new, moved or resized since the snapshot are legalized with
+# every other cell locked, and the wires of their nets, and of the nets
+# named, are taken up and routed again.
+proc route_changes {before nets} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![logic_cell $inst]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [lrange [dict get $before $name] 0 1] ne [$inst getLocation]
+            || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set locked [lock_others $changed]
+    detailed_placement
+    unlock $locked
+    check_placement
+
+    set touched [dict create]
+    foreach name $nets {
+        dict set touched $name 1
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $changed] cells placed, wires of [dict size $touched] nets taken up for routing"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(MARB_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter 64 -verbose 1
+}
+
+# Hold repair frees the delay cells, which the layout otherwise leaves out.
+# The moved flops now sit next to their pins, so the input paths lose the
+# wire delay that held them in the base, and a delay cell mends such a path
+# with one or two cells rather than five buffers.
+proc repair_hold {} {
+    set delay_cells [get_lib_cells */HB*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5
+    set_dont_use $delay_cells
+}
+
 # Repair
-# Setup and hold at both corners, on parasitics of the global routes.
+# Slew, capacitance, setup and hold at both corners, on parasitics of the
+# global routes
 estimate_parasitics -global_routing
 report_slack moved
 repair_design
 repair_timing -setup -repair_tns 100
-
-# The moved flops now sit next to their pins, so the input paths lose the
-# wire delay that held them in the base. The delay cells, which the layout
-# otherwise leaves out, are freed for this repair so that each such path
-# takes one or two cells rather than five buffers.
-set delay_cells [get_lib_cells */HB*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold
 report_slack repaired
 
-# Legal placement of what moved, was added or was resized
-set changed {}
-foreach inst [$block getInsts] {
-    if {![logic_cell $inst]} {
-        continue
-    }
-    set name [$inst getName]
-    if {![dict exists $base_places $name]
-        || [lrange [dict get $base_places $name] 0 1] ne [$inst getLocation]
-        || [lindex [dict get $base_places $name] 2] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-set locked [lock_others $changed]
-detailed_placement
-unlock $locked
-check_placement
-
-# Wires of the changed nets
-set touched $clock_nets
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
+set nets [dict keys $clock_nets]
 foreach port $ports {
-    dict set touched [[[$block findBTerm $port] getNet] getName] 1
+    lappend nets [[[$block findBTerm $port] getNet] getName]
 }
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+route_changes $base_places $nets
+
+# Repair on the routed nets
+# The detailed routes of some long nets to the north edge come out slower
+# than their global routes. Whatever misses after extraction is repaired
+# once more, with the extracted nets kept, and only its changes routed.
+extract_parasitics -for_timing -ext_model_file $rules
+report_slack routed
+set setup_miss 0
+set hold_miss 0
+foreach corner {slow fast} {
+    if {[worst_slack -max -corner $corner] < 0} {
+        set setup_miss 1
+    }
+    if {[worst_slack -min -corner $corner] < 0} {
+        set hold_miss 1
     }
 }
-puts "eco: wires of [dict size $touched] nets taken up for routing"
-global_route -end_incremental
-
-# Routing
-detailed_route -output_drc $::env(MARB_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
+if {$setup_miss || $hold_miss} {
+    set before [snapshot]
+    global_route -start_incremental
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin 5 -repair_tns 100
+    }
+    if {$hold_miss} {
+        repair_hold
+    }
+    route_changes $before {}
+}
 
 # Fill and supplies
 set fill {}

@@ -22,8 +22,15 @@ sdc = ["constraints/marb_shift.sdc"]
 start = "build/flow/def/6_final.def"
 keep = ["clock_tree", "logic", "outline", "pin_order", "pins"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["cam2_*", "cam3_*"]
-reason = "the ECO moves the cam2 and cam3 pins to the north edge west of the notch, and their boundary flops onto the spare clock leaves there"
+except = [
+    "cam2_*", "cam3_*", "dsp0_araddr[0]",
+    "u_port_cam2.ar_push_req*", "u_port_cam2.aw_push_req*", "u_port_cam2.w_in_beat*",
+    "u_port_cam2.fill_q*", "u_port_cam2.bid*", "u_port_cam2.bresp*",
+    "u_port_cam3.ar_push_req*", "u_port_cam3.aw_push_req*", "u_port_cam3.w_in_beat*",
+    "u_port_cam3.fill_q*", "u_port_cam3.bid*", "u_port_cam3.bresp*",
+    "u_rob_cam2.stage[0]*", "u_rob_cam3.stage[0]*",
+]
+reason = "the ECO moves the cam2 and cam3 pins to the north edge west of the notch, so dsp0_araddr[0] at the notch corner now follows a cam3 pin along the outline, and it moves their boundary registers (the request, W, fill and B input and output registers of each port and the R output stage of each reorder buffer) onto the spare clock leaves there"
 
 [[macro]]
 name = "fakeregfile_128x64"
