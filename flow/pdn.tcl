@@ -1,7 +1,7 @@
 # Power grid
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that the
-# bumps feed. M6 and M8 both run horizontally, so an M7 strap under each M9
-# strap joins them at crossings. A direct M6 to M8 stack drew M7 along the
+# bumps feed. M6 and M8 both run horizontally, so vertical M7 straps join
+# them at crossings. A direct M6 to M8 stack drew M7 along the
 # whole length of each M8 strap, which breaks the M7 width rule, and its
 # cuts broke the V6 spacing.
 
@@ -19,11 +19,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh
-# VDD and VSS alternate every 12.5 um, so each rail has a strap every 25 um
-# and the bumps of each rail, 50 um apart, land on its own straps.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# The chip's bumps stand on a 50 um array per rail, VSS 12.5 um east and
+# 25 um north of VDD. M8 and M9 carry no signals, so they are as dense as
+# their rules allow and both arrays land on crossings of their own rail: M9
+# alternates VDD and VSS every 2.5 um (1.5 um straps, the 1.0 um spacing of
+# wide metal) and M8 every 5 um (2.0 um, the widest allowed). With the
+# sparse mesh of 25 um per rail the VSS bumps sat on M9 halfway between two
+# M8 straps of their rail, which gave VSS 1.8 times the drop of VDD. M7
+# has a strap of each rail every 6.25 um to join M8 to M6, since the M6
+# straps are too thin to carry current far on their own.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.581 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
 
 # Vias
 # The default cut arrays stand 34 nm apart on V6 and V7, where the DRC deck
