@@ -1,70 +1,85 @@
 Orchha-MARB integration notes
 =============================
 
-Orchha-MARB is delivered as a hard block in two revisions. The base revision
-has its downstream port on the south edge for a NoC router placed next to it.
-The ECO revision is for the floorplan in which the ISP moves north and pushes
-the router away. It gives the downstream port a 50% budget and moves cam2 and
-cam3 to the north edge. Everything else is the same in both, so the chip team
-can take whichever its floorplan needs. The signals, register map and ring
-frames are given in the Orchha-MARB interface document, and the design in the
-Orchha-MARB specification.
+Orchha-MARB is delivered as a hard block, ``marb``, in two revisions. The
+base revision (``marb``) has its downstream port on the south edge, for a NoC
+router placed right next to it. The ECO revision (``marb_eco``) is for the
+floorplan in which the ISP moves north and pushes the router away. It moves
+cam2 and cam3 to the north edge west of the notch and leaves the downstream
+port half of the period outside the block. The RTL, the register file
+placement, the power grid and the clock tree are the same in both. Both
+abstracts name the macro ``marb``, so a chip takes exactly one of them.
 
-Outline and pins
-----------------
+The signals, register map, ring frames and reset behaviour are given in the
+Orchha-MARB interface document, and the design in the Orchha-MARB
+specification. The figures of the latest runs and the open items are kept in
+README.rst and in runs/, not here.
 
-The block is an L. Its bounding box is a square of side ``S``, and the
-north-east quarter of the square (x and y above ``S/2``) is the notch for the
-display engine's line-buffer partition. The abstract leaves the notch free. If
-the flow has to fall back to the full square, the notch is drawn in the LEF as
-an obstruction on every layer. ``S`` is set from the first synthesis. The first
-estimate is 178 um, and with the 8-beat write buffers it is nearer 195 um.
+Outline
+-------
+
+The block is an L inside a 218.16 um square. The north-east quarter of the
+square, above x = 109.08 um and y = 109.08 um, is the notch for the display
+engine's line-buffer partition. All coordinates here are in micrometres from
+the lower-left corner of the square.
+
+A LEF macro is a rectangle, so the abstract's SIZE is the whole square. A
+rectilinear block is normally declared with an OVERLAP layer, but the kit's
+technology LEF has none (runs/handoff.rst), so the abstract has no OVERLAP
+shapes. Instead its obstructions cover exactly the L on M1 to M8, and nothing
+lies over the notch on any layer. A placer that reads the abstract still sees
+the bounding box, so the chip floorplan must let the line-buffer partition
+overlap marb's bounding box in the notch. M9 over the L carries the block's
+supply straps, which are the abstract's supply pins, so no chip signal may
+cross the block.
+
+Pins
+----
+
+Pins on the vertical edges use M4 and M6, and pins on the horizontal edges M5
+and M7, alternating pin by pin. The stretches below are rounded to the
+micrometre. The exact places come with each revision's LEF and DEF.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 10 34 34
 
-   * - Interface
+   * - Edge
+     - Layers
      - Base revision
      - ECO revision
-     - Pin layers
-   * - dsp0
-     - notch west edge
-     - notch west edge
+   * - West (x = 0)
      - M4, M6
-   * - dsp1
-     - notch south edge
-     - notch south edge
+     - cam0 (y 2 to 54), cam1 (55 to 109), cam2 (110 to 163) and cam3
+       (164 to 216), 1,776 pins
+     - cam0 and cam1 as in the base, 888 pins
+   * - North, west of the notch (y = 218.16)
      - M5, M7
-   * - cam0, cam1
-     - west edge, south half
-     - west edge, south half
+     - none
+     - cam2 (x 2 to 54) and cam3 (55 to 107), 888 pins
+   * - Notch west (x = 109.08)
      - M4, M6
-   * - cam2, cam3
-     - west edge, north half
-     - north edge, west of the notch
-     - M4, M6 (base), M5, M7 (ECO)
-   * - dn (downstream)
-     - south edge
-     - south edge
+     - dsp0 (y 111 to 216), 444 pins
+     - as in the base
+   * - Notch south (y = 109.08)
      - M5, M7
-   * - ``clk``, ``rst_n``
-     - south edge, middle
-     - south edge, middle
+     - dsp1 (x 111 to 216), 444 pins
+     - as in the base
+   * - East, below the notch (x = 218.16)
+     - M4, M6
+     - scan (y 3 to 53), 36 pins, and the ring with ``ring_clk`` and
+       ``ring_rst_n`` (56 to 106), 22 pins
+     - as in the base
+   * - South (y = 0)
      - M5, M7
-   * - ring, ``ring_clk``, ``ring_rst_n``
-     - east edge
-     - east edge
-     - M4, M6
-   * - scan
-     - east edge
-     - east edge
-     - M4, M6
+     - dn (x 55 to 163), 452 pins, with ``clk`` (x 108.6) and ``rst_n``
+       (109.6) in the middle
+     - as in the base
 
-The block routes signals on M1 to M7. Its power grid has a mesh on M8 and M9,
-fed at points on a 50 um grid that stand for the chip's bumps. The static IR
-drop inside the block is within 3% on each rail, with 2.0 mW taken for each of
-the twelve macros. That 3% is the block's share, and the chip's own drop down
-to the block's mesh adds to it.
+Both revisions have 3,176 signal pins, and ``VDD`` and ``VSS`` on their M9
+straps. A slave port has 444 pins, fill level included. The ECO keeps the
+base's pin order, so the west edge read from south to north becomes the north
+edge read from west to east, with cam2 first.
 
 Clocks
 ------
@@ -73,53 +88,47 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional mode
      - Scan shift mode
-     - Notes
    * - ``clk``
+     - south edge, middle
      - 1.176 ns (850 MHz)
-     - 10 ns
-     - Every AXI signal and every fill level is synchronous to it.
+     - 10 ns (100 MHz)
    * - ``ring_clk``
-     - 5.0 ns (200 MHz)
-     - 10 ns
-     - Asynchronous to ``clk``. All ring pins are synchronous to it.
+     - east edge
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns (100 MHz)
 
-The only crossing between the clocks is inside the block, in the ring
-station. The uncertainty is 35 ps for setup and 8 ps for hold, and the core
-skew inside the block is at most 80 ps in both revisions.
+Every AXI signal and every fill level is synchronous to ``clk``, and every
+ring pin to ``ring_clk``. The only crossing between the two clocks is inside
+the block, so the chip needs no relation between them. The constraints take
+35 ps of setup and 8 ps of hold uncertainty on both, and the core skew inside
+the block is at most 80 ps in both revisions.
 
 Resets
 ------
 
-``rst_n`` must be the ARESETn of the six display and camera masters and of the
-NoC port that the block drives, because AXI has the two ends of an interface
-share one reset. A core reset of the block alone, with the NoC still running,
-would let stale responses come back on reused IDs. ``ring_rst_n`` is the reset
-of the whole configuration ring, common to every station on it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-     - Other clock during reset
-     - Clears
-   * - ``rst_n``
-     - 32 ``clk`` cycles
-     - ``ring_clk`` running
-     - all AXI state, counters and configuration registers
-   * - ``ring_rst_n``
-     - 8 ``ring_clk`` cycles
-     - ``clk`` running
-     - the ring station only
+``rst_n`` must be the ARESETn of the six display and camera masters and of
+the NoC port that the block drives, because AXI has both ends of an
+interface share one reset. A core reset of the block alone, with the NoC
+still running, would let stale responses come back on reused IDs.
+``ring_rst_n`` is the reset of the whole configuration ring, common to every
+station on it.
 
 Both are active low, may be asserted at any time and in any order, and are
-released through synchronizers inside the block. A core reset returns every
+released through synchronizers inside the block, so the reset controller
+needs no timing against either clock. The controller must hold ``rst_n`` low
+for at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 8
+``ring_clk`` cycles, each with the other clock running. What each reset
+clears, and what a ring access sees when a reset meets it, are given in the
+interface document, section "Resets". Note that a core reset returns every
 configuration register to its reset value, so software must program them
-again afterwards. While the core is in reset the ring station answers requests
-with status ``10``. In scan mode both synchronizers are bypassed and the
-tester drives the resets directly.
+again afterwards.
+
+The block's constraints hold each reset pin to one period of its own clock,
+from the pin to its synchronizer, without a hold check. The timing models do
+not carry that bound (see Timing models).
 
 AXI use
 -------
@@ -148,32 +157,54 @@ at fill levels of 2 and below, and a camera port at 14 and above.
 Port budgets
 ------------
 
-The chip must meet the external delays below, which the block's constraints
-assume for the logic outside it. Minimum delays are 0 on every port. Ports not
-listed get half the period of their clock. Every port is driven by a
-``BUFx2`` and loaded with 5 fF.
+Each port path is split between the chip and the block. The chip must meet
+the input and output delays below, which the block's constraints take for
+the logic outside it. They count from the mean arrival of the port's clock at
+the block's registers, not from the clock pin, so the chip side is best timed
+against the timing models, which carry the block's insertion delay. Minimum
+delays are 0 on every port. Every input is taken to be driven by a
+``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Input and output delay, base
+   * - Ports
+     - Clock
+     - Base revision
      - ECO revision
    * - dsp0, dsp1 and their fill levels
+     - ``clk``
      - 412 ps (35%)
      - 412 ps
    * - cam0 to cam3 and their fill levels
+     - ``clk``
      - 529 ps (45%)
      - 529 ps
    * - dn
+     - ``clk``
      - 470 ps (40%)
      - 588 ps (50%)
    * - ring
-     - 2.25 ns (45% of 5.0 ns)
+     - ``ring_clk``
+     - 2.25 ns (45%)
      - 2.25 ns
-   * - scan, in shift mode
-     - 5 ns (50% of 10 ns)
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, functional mode
+     - ``clk``
+     - 588 ps (50%)
+     - 588 ps
+   * - ``scan_in[16]``, ``scan_out[16]``, functional mode
+     - ``ring_clk``
+     - 2.5 ns (50%)
+     - 2.5 ns
+   * - every port, scan shift mode
+     - both
+     - 5 ns (50%)
      - 5 ns
+
+The base layout is built against the ECO's downstream budget, because the
+frozen tree could not lend the downstream flops any skew later. The base
+revision is signed off at 470 ps, and ``make check-eco-ports`` measures its
+downstream margin at 588 ps.
 
 Scan
 ----
@@ -189,37 +220,186 @@ Scan
      - test mode, 0 in functional mode. At 1 it bypasses the reset
        synchronizers.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - chains on ``clk``
+     - chains 0 to 15, on ``clk``
    * - ``scan_in[16]``, ``scan_out[16]``
-     - chain on ``ring_clk``
+     - chain 16, on ``ring_clk``
 
-Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. The chains are
-stitched by placement, so their order and lengths come with the netlist of
-each revision. The ECO keeps every flop in its chain.
+Every flop but those of the reset synchronizers is a scan flop, in 17
+chains. The chains are stitched by location after global placement and
+stitched again along the clock leaves once the clock tree stands, so that
+neighbours in a chain mostly share a leaf and their links need no hold
+buffers. Each chain keeps its flops through the second stitch, which gives
+1,662 or 1,663 flops on each ``clk`` chain and 43 on the ``ring_clk`` chain
+(runs/hold_repair.rst). The order within a chain comes only with each
+revision's netlist. The ECO keeps every flop in its place in its chain.
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1
+and both resets held high. With ``scan_mode`` at 1 the reset pins act
+directly, so the tester drives the resets. The block is timed in two modes,
+functional and shift. A capture cycle (``scan_mode`` at 1, ``scan_en`` at 0)
+is not a timed mode of its own.
+
+Supply
+------
+
+The block's grid has rails on M1 and M2, straps of each rail on M5 and M6
+every 5.4 um, and a mesh on M8 and M9 that takes the supply from above. The M9 straps run
+north to south, 1.5 um wide, alternating between VDD and VSS every 2.5 um.
+The M8 straps run east to west, 2.0 um wide, alternating every 5 um. M7
+joins M8 to M6 with a strap of each rail every 6.25 um, and each register
+file has M5 straps of its own every 1.2 um.
+
+The static drop was analysed with the feed array below, one bump per rail on
+a 50 um grid on M9, and the chip must provide exactly this array. We closed
+the drop in the grid rather than by moving the bumps, so a different array
+needs the analysis to be run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Bumps
+   * - VDD
+     - 18.58 + 50i
+     - 18.58 + 50j
+     - 12
+   * - VSS
+     - 31.08 + 50i
+     - 43.58 + 50j
+     - 12
+
+Here i and j run from 0 to 3, and every site over the notch is left out, so
+no bump lies over it. VSS thus sits 12.5 um east and 25 um north of VDD.
+Each bump lands on an M9 strap of its own rail where it crosses an M8 strap
+of that rail. A bump's pad covers about 16 um of its strap, which the
+analysis takes as three feed points 7 um apart along the strap.
+
+The limit is 3% of the supply per rail, with 2.0 mW taken for each of the
+twelve register files. That 3% is the block's share, and the chip's own
+drop down to the block's M9 adds to it. The drop figures are in
+runs/ir_drop.rst and README.rst.
+
+Register file views
+-------------------
+
+The register file, ``fakeregfile_128x64``, has only a typical timing view.
+Both corners use it, with a 10% derate on its cell delays in the block's
+constraints. Its power in the drop analysis is its Liberty power at the
+workload's activity plus the specification's 2.0 mW. Timing through the
+register files and the power they draw are therefore estimates, in the
+block's own figures and in its timing models alike. The register file has no
+layout of its own, so its cell is empty in the GDS.
+
+Timing models
+-------------
+
+Each revision has four Liberty models of the block, one for each corner (SS
+and FF) and mode (functional and shift). Each is written from the routed
+layout, on its extracted parasitics and the built clock tree, in a session
+that has only its own corner's libraries loaded. The models include the 5%
+OCV and the register files' 10%, so the chip must not derate the marb
+instance again.
+
+Some pins have no arcs. ``scan_en`` and ``scan_mode`` are held by case
+analysis in both modes, and ``dn_arlen[7:3]`` and ``dn_awlen[7:3]`` are
+constant. The model writer leaves out exceptions that name an endpoint, so
+``rst_n`` and ``ring_rst_n`` get plain setup arcs. Their bound comes from the
+block's own constraints (see Resets), and the chip should time them the
+same way at the top.
+
+The models have been read back by OpenSTA only. Each arc comes twice, once
+with an ``sdf_cond`` for the early delays, and another reader should be
+checked on that. The hand-off SDC of each mode is the block's own, and it
+sources the sign-off command's SDC procedures for the reference of the port
+budgets, so a reader needs that file as well. runs/handoff.rst describes the
+models and their read-backs.
 
 Hand-off
 --------
 
-The hand-off contains, for each revision:
+``make handoff`` writes each revision's views into ``build/handoff/LEVEL``
+from its routed database. The layout tool writes the abstract, the netlist,
+the parasitics and the models, and each view is read back by another tool.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``LEVEL.gds``
      - the merged layout of the block
    * - LEF
-     - the abstract, with pins, the L outline and the blockages
-   * - Liberty
-     - the block's timing model
-   * - netlist
-     - the final Verilog netlist, with scan stitched
+     - ``LEVEL.lef``
+     - the abstract, with pins, supply straps and obstructions over the L
+   * - Netlist
+     - ``LEVEL.v``
+     - the final Verilog netlist with the scan chains, without taps, fill
+       and decaps
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - parasitics of the final layout. The kit has one set of RC rules, so
+       both hold the same extraction.
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``
+     - the four timing models
    * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode, with the port budgets above
+   * - Database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database and its DEF
+   * - Checksums
+     - ``views.sha256``
+     - written only once every read-back has passed
 
-It also contains the routed databases of both revisions, the ECO script and
-the sign-off configurations of both revisions. The Makefile builds every view
-from the repository and the installed tools.
+The hand-off also holds the ECO script (eco/marb_eco.tcl) and the sign-off
+configurations of both revisions (signoff/marb.toml and
+signoff/marb_eco.toml).
+
+The merged GDS carries the flow's placement blockages on layer 31/0, which
+is not a layer of the kit, and one of them covers the notch. Leave 31/0 out
+when merging the block into the chip. The abstract's pins carry no antenna
+areas.
+
+Rebuilding the views
+--------------------
+
+Everything is built from the repository and the installed tools. The
+commands are listed in tools/README.rst with the tool that runs each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it builds
+   * - ``make gds``
+     - the base revision from synthesis to its routed database and merged
+       GDS, in ``build/flow``
+   * - ``make eco``
+     - the ECO script on the routed base and the ECO's merged GDS, in
+       ``build/eco``, building the base first if needed
+   * - ``make handoff-marb``, ``make handoff-marb_eco``
+     - the views of one revision. The second runs the ECO first if needed.
+   * - ``make handoff``
+     - the views of every level in ``HANDOFF_LEVELS``, which is ``marb``
+       unless set (``make handoff HANDOFF_LEVELS="marb marb_eco"`` builds
+       both)
+   * - ``make handoff-bad``
+     - the read-backs on an abstract that blocks the notch and a fast model
+       with slow delays, both of which must fail
+   * - ``make signoff``
+     - both revisions from an empty build folder to GDS, the project's own
+       checks, the equivalence proof of the ECO and the sign-off of
+       ``marb`` and ``marb_eco``, with the figures recorded in
+       runs/signoff.csv
+   * - ``make release``
+     - ``make signoff`` with the release bars, under which any open item
+       fails
+
+``make signoff`` does not write the hand-off views, so ``make handoff`` is
+run after it on the same databases. A view is signed off only once
+README.rst reports its level as passing.
