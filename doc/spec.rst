@@ -525,12 +525,21 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers becomes an ``SDFHx1``
-scan flop. The
-swap is made after the floorplan, and the chains are stitched by location
-after global placement, so each chain runs through neighbouring flops. There
-are seventeen chains, sixteen on ``clk`` and one on ``ring_clk``, with their
-pins on the east edge. The RTL drives ``scan_out`` low, and the stitching
-replaces that.
+scan flop. The swap is made after the floorplan, and the chains are stitched
+by location after global placement, so each chain runs through neighbouring
+flops. There are seventeen chains, sixteen on ``clk`` and one on
+``ring_clk``, with their pins on the east edge. The RTL drives ``scan_out``
+low, and the stitching replaces that.
+
+Once the clock tree stands, each chain is stitched again along the clock
+leaves (``flow/scan_restitch.tcl``, before the repair that follows the
+tree). It keeps its flops, scan input and scan output, and visits the leaves
+in the order in which the first stitch reached them, taking the flops of one
+leaf by nearest neighbour. The reason is hold. A link between flops on two
+different leaves sees the unshared part of both clock paths with 5% OCV each
+way, and with the placement order most links crossed leaves and needed a
+hold buffer. Along the leaves only a few links cross, and the chain lengths
+stay as they were.
 
 The reset synchronizers stay out of the chains. In shift mode ``scan_mode``
 selects the raw reset pins in place of both synchronizer outputs, so the
@@ -715,11 +724,21 @@ at the same 55%. Both fall as ``S`` grows.
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6 at
-a pitch that the drop analysis sets, and a mesh on M8 and M9. It is fed at
-points that stand for the chip's bumps, one per rail on a 50 um grid, never
-over the whole top layer. The static drop must stay within 3% on each rail,
-with 2.0 mW taken for each macro (24 mW for the twelve).
+Signals use M1 to M7, so M8 and M9 carry only the supply. The grid has
+rails on M1 and M2 and straps of each rail on M5 and M6 every 5.4 um. Above
+them is a mesh as dense as the rules of its layers allow. M9 alternates
+between VDD and VSS every 2.5 um (1.5 um straps) and M8 every 5 um (2.0 um
+straps), and M7 joins M8 to M6 with a strap of each rail every 6.25 um. Each
+register file gets M5 straps of its own every 1.2 um over its M4 rails.
+
+The grid is fed at points that stand for the chip's bumps, one per rail on a
+50 um grid on M9, never over the whole top layer. The VSS array sits 12.5 um
+east and 25 um north of the VDD array, and the mesh is spaced so that every
+bump of either rail lands where an M9 strap of its rail crosses an M8 strap
+of the same rail. The array is the chip's, so we close the drop in the grid
+and never move a bump to suit the block. The integration notes give the
+array. The static drop must stay within 3% on each rail, with 2.0 mW taken
+for each macro (24 mW for the twelve).
 
 Timing budgets
 --------------
@@ -786,27 +805,61 @@ lend any. The camera budget of 540 ps is the tightest in the base.
 ECO provisions
 --------------
 
-The ECO moves the cam2 and cam3 pins to the north edge west of the notch and
-raises the downstream external delay to 588 ps. RTL, macro placement, power
-grid and clock tree are frozen. The ECO is a script on the routed base
-database that moves port flops and adds buffers. Moved flops join existing
-clock leaves and keep their places in the scan chains. The ECO is proved
-equivalent to the unchanged RTL and signed off again with its own
+The ECO moves the cam2 and cam3 pins, fill levels included, to the north edge
+west of the notch and raises the downstream external delay from 470 to
+588 ps. RTL, macro placement, power grid and clock tree are frozen. The
+change is physical, so there is no RTL patch, and the ECO's netlist is
+proved equivalent to the unchanged RTL. It is signed off again with its own
 configuration, ``marb_eco``, at the same limits.
+
+The ECO is a script (``eco/marb_eco.tcl``) on the routed base database,
+which it only reads. It finds every object by name, pin or position, never
+by a count of the base, and works in this order:
+
+#. The fill and the placement band that the base keeps along the north edge
+   west of the notch are removed.
+#. The 888 pins go onto the north edge between 2 um from the west corner and
+   2 um from the notch, alternating between M5 and M7 on tracks clear of the
+   straps' ends. They keep the base's order, so the west edge from south to
+   north becomes the north edge from west to east, cam2 first.
+#. Each port's boundary flop, its port buffer and any inverters between them
+   move into the band behind the new pin. The other buffers on those paths
+   served the wire to the west edge and its hold, so they are removed. The
+   AND gate of a ready or valid output with the reset stays where it is.
+#. Each moved flop's clock pin joins the nearest spare leaf with room, where
+   every picosecond that the leaf comes later than the flop's own leaf
+   counts as 2 um of distance, since a later clock needs more hold delay on
+   the short input paths. The scan connections are not touched, so every
+   chain keeps its order.
+#. Slew, capacitance, setup and hold are repaired at SS and FF on the global
+   routes. Hold repair may use the delay cells, which the layout otherwise
+   leaves out.
+#. The changed cells are legalized with every other cell locked, and their
+   nets are routed again. Whatever still misses on extracted parasitics is
+   repaired once more and routed the same way.
+#. Fill goes back in and the supplies are connected.
 
 The base keeps room for it in these ways:
 
-* The cam2 and cam3 bands lie in the north half, next to the new pin edge.
+* The cam2 and cam3 bands lie in the north half, next to the new pin edge,
+  and no pin stands on the north edge.
+* A band along the north edge west of the notch is kept free of cells in the
+  base. Its depth is sized for one scan flop and about four buffers for
+  each moved port, at a density of 0.6.
+* A row of spare clock leaves stands just south of that band. Each drives
+  register clock pins in the base too and keeps room for 40 moved flops,
+  well under the 64 loads of a standing leaf, and the number of spares
+  follows from the flops that the ECO moves.
 * The cam2 and cam3 port flops keep at least 150 ps of slack to their next
   stage in the base, to pay for the longer wire after the move.
-* The north edge is left free of blockages.
-* The clock tree keeps leaf buffers with spare fanout near the north edge.
-* The downstream ports already meet the 484 ps budget.
+* The base layout is timed with the ECO's downstream budget, so the
+  downstream ports already meet 484 ps inside the block.
 
-The move touches the boundary flops of two camera ports, about 900 flops and
-the buffers in front of them. At most 5% of the instances may be added or
-moved, which is about 2,600 at 52,000 cells, so the move fits with room to
-spare.
+The move touches the boundary flops of two camera ports, about 880 flops,
+and the buffers in front of them. At most 5% of the base's cells may be
+added or moved, and the ECO's own floorplan check counts them against the
+base's DEF. The ECO's other checks are the core skew in both modes at SS
+and FF and the downstream margin at 588 ps.
 
 Verification
 ------------
