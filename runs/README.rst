@@ -124,3 +124,43 @@ figures of the last whole sign-off in signoff.csv.
      - 20,325
      - 106,685
      - 2
+   * - hold_repair.rst (chains along the clock leaves, 353ad48)
+     - routed layout, hold census
+     - +83.5
+     - 
+     - +7.8
+     - 
+     - 
+     - 
+     - 97,052
+     - 2
+   * - hold_repair.rst (the same on eca6c2d, with the ECO band and spare leaves)
+     - routed layout, hold census
+     - +85.7
+     - 
+     - +11.4
+     - 
+     - 
+     - 
+     - 96,361
+     - 2
+   * - ir_drop.rst
+     - GDS, sign-off's grid, drc and ir checks passed (VDD 1.93%, VSS 1.60%)
+     - +86.2
+     - 
+     - 
+     - 19
+     - 1,776 (sign-off drc passed)
+     - 
+     - 
+     - 2
+   * - handoff.rst
+     - hand-off views of the layout of 41035f5, every read-back passed
+     - +84.4 (hand-off netlist and SPEF)
+     - 
+     - +9.2 (hand-off netlist and SPEF)
+     - 
+     - 
+     - 
+     - 
+     - 2
