@@ -203,8 +203,8 @@ delays are 0 on every port. Every input is taken to be driven by a
 
 The base layout is built against the ECO's downstream budget, because the
 frozen tree could not lend the downstream flops any skew later. The base
-revision is signed off at 470 ps, and ``make check-eco-ports`` measures its
-downstream margin at 588 ps.
+revision's sign-off holds the downstream port to 470 ps, and ``make
+check-eco-ports`` measures its margin at 588 ps.
 
 Scan
 ----
@@ -227,8 +227,7 @@ Scan
 Every flop but those of the reset synchronizers is a scan flop, in 17
 chains. The chains are stitched by location after global placement and
 stitched again along the clock leaves once the clock tree stands, so that
-neighbours in a chain mostly share a leaf and their links need no hold
-buffers. Each chain keeps its flops through the second stitch, which gives
+most links join two flops on one leaf and need no hold buffer. Each chain keeps its flops through the second stitch, which gives
 1,662 or 1,663 flops on each ``clk`` chain and 43 on the ``ring_clk`` chain
 (runs/hold_repair.rst). The order within a chain comes only with each
 revision's netlist. The ECO keeps every flop in its place in its chain.
@@ -397,8 +396,8 @@ commands are listed in tools/README.rst with the tool that runs each step.
        ``marb`` and ``marb_eco``, with the figures recorded in
        runs/signoff.csv
    * - ``make release``
-     - ``make signoff`` with the release bars, under which any open item
-       fails
+     - ``make signoff`` with the release bars on the sign-off of ``marb``,
+       under which any open item fails
 
 ``make signoff`` does not write the hand-off views, so ``make handoff`` is
 run after it on the same databases. A view is signed off only once
