@@ -34,19 +34,24 @@ reads. It finds every object by name, pin or position:
    where it is. Every other cell is locked while the placer legalizes the
    moved ones.
 #. Each moved flop's clock pin joins a spare leaf of the base that has
-   room. The nearest one is taken, with every picosecond that the spare
-   comes later than the flop's own leaf counted as 2 um of distance, since a
-   later clock needs more hold delay on the short input paths. A leaf has
-   room while it drives fewer register pins than the fullest leaf of the
-   base. The scan connections are not touched, so every chain keeps its
-   order.
-#. Slew, capacitance, setup and hold are repaired at SS and FF on the global
-   routes. Hold repair may use the delay cells (HB1 to HB4), which the
+   room. The input flops go first and take the nearest spare, with every
+   picosecond that it comes later than the earliest spare counted as 2 um
+   of distance, since their short input paths need hold delay for every
+   picosecond of clock. The output flops then take the nearest spare with
+   room. A leaf has room while it drives fewer register pins than the
+   fullest leaf of the base. The scan connections are not touched, so every
+   chain keeps its order.
+#. Slew, capacitance and hold are repaired at SS and FF on the global
+   routes. Hold repair uses only the slowest delay cell (HB4xp67), which the
    layout otherwise leaves out.
 #. The moved, added and resized cells are legalized with every other cell
    locked, the wires of every changed net are taken up, global routing ends,
-   and the detailed router wires them again. Whatever then misses on
-   extracted parasitics is repaired once more and routed the same way.
+   and the detailed router wires them again.
+#. Setup, and hold where it misses, are then repaired on extracted
+   parasitics, in up to three rounds that each route only their own
+   changes. Setup waits for this step because the global routes of the long
+   nets to the north edge misjudge it, and a repair on them resized over
+   2,000 cells.
 #. Fill goes back in and the supplies are connected.
 
 The constraints are ``constraints/marb_func_eco.sdc`` (the functional mode

@@ -11,9 +11,6 @@ foreach lib $::env(MARB_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(MARB_BASE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(MARB_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(MARB_DONT_USE)
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -53,7 +50,12 @@ proc snapshot {} {
 }
 
 # Base figures
+# The SDC is read on extracted wires, as sign-off reads it, since the port
+# budgets count from the mean clock arrival, which the wires move.
 extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+read_sdc $::env(MARB_SDC)
+set_propagated_clock [all_clocks]
 report_slack base
 set base_places [snapshot]
 set base_cells [dict size $base_places]
@@ -183,8 +185,7 @@ set moved [lsort -unique [concat {*}[dict values $port_cells]]]
 puts "eco: [llength $ports] ports, [llength $flops] boundary flops, [expr {[llength $moved] - [llength $flops]}] port buffers and inverters to move, [llength $stale] buffers between them to remove"
 
 # Clock arrivals of the base
-# The latency of every register leaf and of every flop to be moved, late and
-# at SS, as the base has them.
+# The latency of every register leaf, late and at SS, as the base has it
 proc register_pin {iterm} {
     set master [[$iterm getInst] getMaster]
     return [expr {![$master isBlock] && ![string match BUF* [$master getName]]
@@ -233,10 +234,6 @@ set leaf_latency [dict create]
 foreach leaf $leaves {
     lassign $leaf net driver registers
     dict set leaf_latency [$net getName] [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-}
-set flop_latency [dict create]
-foreach flop $flops {
-    dict set flop_latency [$flop getName] [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
 }
 
 # Pins
@@ -394,13 +391,14 @@ detailed_placement
 unlock $locked
 
 # Clock
-# Each moved flop joins a spare leaf of the base with room, the nearest by
-# distance with every picosecond that the leaf comes later than the flop's
-# own leaf counted as 2 um, since a later clock needs more hold delay on the
-# input paths. A leaf has room while it drives fewer register pins than the
-# fullest leaf of the base. Should no spare have room, any leaf may serve.
+# Each moved flop joins a spare leaf of the base with room. The moved input
+# flops sit next to their pins and have lost the wire delay that held them,
+# so they go first and take the nearest spare with every picosecond that it
+# comes later than the earliest spare counted as 2 um. The output flops then
+# take the nearest spare with room. A leaf has room while it drives fewer
+# register pins than the fullest leaf of the base. Should no spare have
+# room, any leaf may serve.
 set leaf_limit [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 2 }]]
-set latency_weight 2.0
 set loads [dict create]
 set leaf_places [dict create]
 set spares {}
@@ -415,20 +413,20 @@ foreach leaf $leaves {
 if {[llength $spares] == 0} {
     error "eco: the base keeps no spare clock leaves"
 }
+set earliest [tcl::mathfunc::min {*}[lmap name $spares { dict get $leaf_latency $name }]]
 
-proc best_leaf {candidates flop} {
-    upvar loads loads leaf_places leaf_places leaf_latency leaf_latency flop_latency flop_latency
-    upvar leaf_limit leaf_limit latency_weight latency_weight
+proc best_leaf {candidates flop weight} {
+    upvar loads loads leaf_places leaf_places leaf_latency leaf_latency
+    upvar leaf_limit leaf_limit earliest earliest
     lassign [center $flop] x y
-    set own [dict get $flop_latency [$flop getName]]
     set best ""
     foreach name $candidates {
         if {[dict get $loads $name] >= $leaf_limit} {
             continue
         }
         lassign [dict get $leaf_places $name] leaf_x leaf_y
-        set late [expr {max(0.0, [dict get $leaf_latency $name] - $own)}]
-        set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $latency_weight * $late}]
+        set late [expr {max(0.0, [dict get $leaf_latency $name] - $earliest)}]
+        set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + $weight * $late}]
         if {$best eq "" || $cost < $best_cost} {
             set best $name
             set best_cost $cost
@@ -437,27 +435,46 @@ proc best_leaf {candidates flop} {
     return $best
 }
 
+proc west_to_east {insts} {
+    return [lsort -command {apply {{a b} {
+        expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
+    }}} $insts]
+}
+
+set input_flops {}
+foreach port $ports {
+    if {[[$block findBTerm $port] getIoType] eq "INPUT"} {
+        foreach inst [dict get $port_cells $port] {
+            if {[[$inst getMaster] isSequential]} {
+                lappend input_flops $inst
+            }
+        }
+    }
+}
+set input_flops [lsort -unique $input_flops]
+set output_flops [lmap flop $flops { expr {$flop in $input_flops ? [continue] : $flop} }]
+
 set clock_nets [dict create]
 set elsewhere 0
-foreach flop [lsort -command {apply {{a b} {
-    expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
-}}} $flops] {
-    set best [best_leaf $spares $flop]
-    if {$best eq ""} {
-        set best [best_leaf [dict keys $loads] $flop]
-        incr elsewhere
+foreach {group weight} [list [west_to_east $input_flops] 2.0 [west_to_east $output_flops] 0.0] {
+    foreach flop $group {
+        set best [best_leaf $spares $flop $weight]
+        if {$best eq ""} {
+            set best [best_leaf [dict keys $loads] $flop $weight]
+            incr elsewhere
+        }
+        if {$best eq ""} {
+            error "eco: no clock leaf has room for [$flop getName]"
+        }
+        set clock_pin [$flop findITerm CLK]
+        set old [$clock_pin getNet]
+        dict incr loads [$old getName] -1
+        dict set clock_nets [$old getName] 1
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $best]
+        dict incr loads $best
+        dict set clock_nets $best 1
     }
-    if {$best eq ""} {
-        error "eco: no clock leaf has room for [$flop getName]"
-    }
-    set clock_pin [$flop findITerm CLK]
-    set old [$clock_pin getNet]
-    dict incr loads [$old getName] -1
-    dict set clock_nets [$old getName] 1
-    $clock_pin disconnect
-    $clock_pin connect [$block findNet $best]
-    dict incr loads $best
-    dict set clock_nets $best 1
 }
 set used [lsearch -all -inline -glob [dict keys $clock_nets] clock_spare*]
 puts "eco: [llength $flops] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, leaves of up to $leaf_limit register pins"
@@ -510,24 +527,29 @@ proc route_changes {before nets} {
         -droute_end_iter 64 -verbose 1
 }
 
-# Hold repair frees the delay cells, which the layout otherwise leaves out.
-# The moved flops now sit next to their pins, so the input paths lose the
-# wire delay that held them in the base, and a delay cell mends such a path
-# with one or two cells rather than five buffers.
+# Hold repair takes only the slowest delay cell (HB4xp67), which the layout
+# otherwise leaves out. The moved flops now sit next to their pins, so the
+# input paths lose the wire delay that held them in the base, and one or two
+# delay cells mend such a path where the plain buffers took five.
 proc repair_hold {} {
-    set delay_cells [get_lib_cells */HB*]
+    set buffers [get_lib_cells {*/BUF* */HB1* */HB2* */HB3*}]
+    set delay_cells [get_lib_cells */HB4*]
+    set_dont_use $buffers
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5
     set_dont_use $delay_cells
+    unset_dont_use $buffers
+    set_dont_use $::env(MARB_DONT_USE)
 }
 
 # Repair
-# Slew, capacitance, setup and hold at both corners, on parasitics of the
-# global routes
+# Slew, capacitance and hold at both corners, on parasitics of the global
+# routes. Setup is left to the repair on the routed nets below, since the
+# global routes of the long nets to the north edge misjudge it either way
+# and a repair here resized over 2,000 cells.
 estimate_parasitics -global_routing
 report_slack moved
 repair_design
-repair_timing -setup -repair_tns 100
 repair_hold
 report_slack repaired
 
@@ -538,22 +560,24 @@ foreach port $ports {
 route_changes $base_places $nets
 
 # Repair on the routed nets
-# The detailed routes of some long nets to the north edge come out slower
-# than their global routes. Whatever misses after extraction is repaired
-# once more, with the extracted nets kept, and only its changes routed.
-extract_parasitics -for_timing -ext_model_file $rules
-report_slack routed
-set setup_miss 0
-set hold_miss 0
-foreach corner {slow fast} {
-    if {[worst_slack -max -corner $corner] < 0} {
-        set setup_miss 1
+# Setup, and hold where it misses, on extracted parasitics. Each round
+# routes only its own changes, and up to three rounds are run.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    report_slack "routed $round"
+    set setup_miss 0
+    set hold_miss 0
+    foreach corner {slow fast} {
+        if {[worst_slack -max -corner $corner] < 0} {
+            set setup_miss 1
+        }
+        if {[worst_slack -min -corner $corner] < 0} {
+            set hold_miss 1
+        }
     }
-    if {[worst_slack -min -corner $corner] < 0} {
-        set hold_miss 1
+    if {!$setup_miss && !$hold_miss} {
+        break
     }
-}
-if {$setup_miss || $hold_miss} {
     set before [snapshot]
     global_route -start_incremental
     if {$setup_miss} {
