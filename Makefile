@@ -19,19 +19,34 @@ ci:
 ci-signoff:
 	$(SIGNOFF) run signoff/marb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# Sign-off: the flow from an empty build folder to GDS, the project's own
-# checks, then every group of signoff. A check that fails does not stop the
-# others, and the target fails at the end.
+# Sign-off of both levels: the flow from an empty build folder to GDS, then
+# marb with the project's own checks and every group of signoff, then the ECO
+# on the routed base with its own checks and every group of signoff for
+# marb_eco. A check that fails does not stop the others, and the target
+# fails at the end. Each level's figures are recorded in runs/signoff.csv.
+# make release does the same with the release bars, under which an open
+# item fails.
+.PHONY: signoff-marb release
 OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-final-floorplan
+SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
 	$(MAKE) flow-all
+	@status=0; \
+	$(MAKE) signoff-marb || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-marb:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/marb.toml --record || status=1; \
+	$(SIGNOFF) run signoff/marb.toml --record $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Timing and electrical rules alone, between layouts
 signoff-quick:
