@@ -826,17 +826,21 @@ by a count of the base, and works in this order:
    move into the band behind the new pin. The other buffers on those paths
    served the wire to the west edge and its hold, so they are removed. The
    AND gate of a ready or valid output with the reset stays where it is.
-#. Each moved flop's clock pin joins the nearest spare leaf with room, where
-   every picosecond that the leaf comes later than the flop's own leaf
-   counts as 2 um of distance, since a later clock needs more hold delay on
-   the short input paths. The scan connections are not touched, so every
-   chain keeps its order.
-#. Slew, capacitance, setup and hold are repaired at SS and FF on the global
-   routes. Hold repair may use the delay cells, which the layout otherwise
-   leaves out.
+#. Each moved flop's clock pin joins a spare leaf with room. The input flops
+   go first and take the nearest spare, where every picosecond that it comes
+   later than the earliest spare counts as 2 um of distance, since their
+   short input paths need hold delay for every picosecond of clock. The
+   output flops then take the nearest spare with room. The scan connections
+   are not touched, so every chain keeps its order.
+#. Slew, capacitance and hold are repaired at SS and FF on the global
+   routes. Hold repair may use only the slowest delay cell, which the layout
+   otherwise leaves out.
 #. The changed cells are legalized with every other cell locked, and their
-   nets are routed again. Whatever still misses on extracted parasitics is
-   repaired once more and routed the same way.
+   nets are routed again.
+#. Setup, and hold where it misses, are then repaired on extracted
+   parasitics, in up to three rounds that each route only their own
+   changes. Setup waits for this step because the global routes of the long
+   nets to the north edge misjudge it.
 #. Fill goes back in and the supplies are connected.
 
 The base keeps room for it in these ways:
