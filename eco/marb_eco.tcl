@@ -454,6 +454,27 @@ foreach port $ports {
 set input_flops [lsort -unique $input_flops]
 set output_flops [lmap flop $flops { expr {$flop in $input_flops ? [continue] : $flop} }]
 
+# A leaf of the base whose every register moves keeps the moved flop
+# nearest to it, so that the frozen tree keeps all its branches.
+set moving [dict create]
+foreach flop $flops {
+    dict lappend moving [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set kept {}
+dict for {name group} $moving {
+    if {[llength $group] < [dict get $loads $name]} {
+        continue
+    }
+    lassign [dict get $leaf_places $name] leaf_x leaf_y
+    set nearest [lindex [lsort -real -index 0 [lmap flop $group {
+        lassign [center $flop] x y
+        list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $flop
+    }]] 0 1]
+    lappend kept $nearest
+}
+set input_flops [lmap flop $input_flops { expr {$flop in $kept ? [continue] : $flop} }]
+set output_flops [lmap flop $output_flops { expr {$flop in $kept ? [continue] : $flop} }]
+
 set clock_nets [dict create]
 set elsewhere 0
 foreach {group weight} [list [west_to_east $input_flops] 2.0 [west_to_east $output_flops] 0.0] {
@@ -477,7 +498,7 @@ foreach {group weight} [list [west_to_east $input_flops] 2.0 [west_to_east $outp
     }
 }
 set used [lsearch -all -inline -glob [dict keys $clock_nets] clock_spare*]
-puts "eco: [llength $flops] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, leaves of up to $leaf_limit register pins"
+puts "eco: [expr {[llength $flops] - [llength $kept]}] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, [llength $kept] kept on base leaves that would be left empty, leaves of up to $leaf_limit register pins"
 puts "eco: spare leaf loads [lmap name $spares { dict get $loads $name }]"
 
 # Legal placement and routing of what changed
@@ -560,15 +581,17 @@ foreach port $ports {
 route_changes $base_places $nets
 
 # Repair on the routed nets
-# Setup, and hold where it misses, on extracted parasitics. Each round
-# routes only its own changes, and up to three rounds are run.
+# Setup, and hold where it misses, on extracted parasitics. Setup is aimed
+# 10 ps beyond the 5 ps that a round must leave, since routing takes some
+# of it back. Each round routes only its own changes, and up to three
+# rounds are run.
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -for_timing -ext_model_file $rules
     report_slack "routed $round"
     set setup_miss 0
     set hold_miss 0
     foreach corner {slow fast} {
-        if {[worst_slack -max -corner $corner] < 0} {
+        if {[worst_slack -max -corner $corner] < 5.0} {
             set setup_miss 1
         }
         if {[worst_slack -min -corner $corner] < 0} {
@@ -581,7 +604,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set before [snapshot]
     global_route -start_incremental
     if {$setup_miss} {
-        repair_timing -setup -setup_margin 5 -repair_tns 100
+        repair_timing -setup -setup_margin 15 -repair_tns 100
     }
     if {$hold_miss} {
         repair_hold
