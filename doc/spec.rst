@@ -830,8 +830,10 @@ by a count of the base, and works in this order:
    go first and take the nearest spare, where every picosecond that it comes
    later than the earliest spare counts as 2 um of distance, since their
    short input paths need hold delay for every picosecond of clock. The
-   output flops then take the nearest spare with room. The scan connections
-   are not touched, so every chain keeps its order.
+   output flops then take the nearest spare with room. A base leaf whose
+   every register would move keeps the moved flop nearest to it, so that the
+   frozen tree loses no branch. The scan connections are not touched, so
+   every chain keeps its order.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
    routes. Hold repair may use only the slowest delay cell, which the layout
    otherwise leaves out.
