@@ -41,15 +41,20 @@ reads. It finds every object by name, pin or position:
    room. A leaf has room while it drives fewer register pins than the
    fullest leaf of the base. The scan connections are not touched, so every
    chain keeps its order.
+#. The moved flops' SE pins get scan enable leaves of their own, built as
+   the base builds its tree: runs of at most 24 pins in tiles of 10 um,
+   each buffer a copy of the nearest standing leaf on its parent net.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
-   routes. Hold repair uses only the slowest delay cell (HB4xp67), which the
-   layout otherwise leaves out.
+   routes. The case analysis on scan_en and scan_mode is lifted while
+   repair_design runs, so that the scan links and enables of the moved
+   flops get buffers too. Hold repair uses only the slowest delay cell
+   (HB4xp67), which the layout otherwise leaves out.
 #. The moved, added and resized cells are legalized with every other cell
    locked, the wires of every changed net are taken up, global routing ends,
    and the detailed router wires them again.
-#. Setup, and hold where it misses, are then repaired on extracted
-   parasitics, in up to three rounds that each route only their own
-   changes. Setup waits for this step because the global routes of the long
+#. Slew and capacitance, setup, and hold where they miss, are then
+   repaired on extracted parasitics, in up to three rounds that each route
+   only their own changes. Setup waits for this step because the global routes of the long
    nets to the north edge misjudge it, and a repair on them resized over
    2,000 cells.
 #. Fill goes back in and the supplies are connected.

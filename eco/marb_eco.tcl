@@ -475,7 +475,7 @@ dict for {name group} $moving {
 set input_flops [lmap flop $input_flops { expr {$flop in $kept ? [continue] : $flop} }]
 set output_flops [lmap flop $output_flops { expr {$flop in $kept ? [continue] : $flop} }]
 
-set clock_nets [dict create]
+set rewired_nets [dict create]
 set elsewhere 0
 foreach {group weight} [list [west_to_east $input_flops] 2.0 [west_to_east $output_flops] 0.0] {
     foreach flop $group {
@@ -490,16 +490,84 @@ foreach {group weight} [list [west_to_east $input_flops] 2.0 [west_to_east $outp
         set clock_pin [$flop findITerm CLK]
         set old [$clock_pin getNet]
         dict incr loads [$old getName] -1
-        dict set clock_nets [$old getName] 1
+        dict set rewired_nets [$old getName] 1
         $clock_pin disconnect
         $clock_pin connect [$block findNet $best]
         dict incr loads $best
-        dict set clock_nets $best 1
+        dict set rewired_nets $best 1
     }
 }
-set used [lsearch -all -inline -glob [dict keys $clock_nets] clock_spare*]
+set used [lsearch -all -inline -glob [dict keys $rewired_nets] clock_spare*]
 puts "eco: [expr {[llength $flops] - [llength $kept]}] flops on [llength $used] of [llength $spares] spare leaves and $elsewhere on other leaves, [llength $kept] kept on base leaves that would be left empty, leaves of up to $leaf_limit register pins"
 puts "eco: spare leaf loads [lmap name $spares { dict get $loads $name }]"
+
+# Scan enable
+# The moved flops' SE pins hang on leaves of the scan enable tree far from
+# the band. They get leaves of their own, as the base builds them: runs of
+# at most 24 pins along x in tiles of 10 um, each buffer a copy of the
+# nearest standing leaf and on that leaf's parent net. The tree is kept
+# from repair, so its nets are opened for the change and closed after.
+set enable_leaves {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || $inst in $flops} {
+        continue
+    }
+    set driver [driver_of [$pin getNet]]
+    if {$driver ne ""} {
+        lappend enable_leaves $driver
+    }
+}
+set enable_leaves [lsort -unique $enable_leaves]
+set tiles [dict create]
+foreach flop $flops {
+    lassign [center $flop] x y
+    dict lappend tiles [list [expr {int($x / 10.0)}] [expr {int($y / 10.0)}]] [list $flop $x $y]
+}
+set enable_index 0
+foreach key [lsort [dict keys $tiles]] {
+    set members [lsort -real -index 1 [dict get $tiles $key]]
+    for {set first 0} {$first < [llength $members]} {incr first 24} {
+        set group [lrange $members $first [expr {$first + 23}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+        set twin ""
+        foreach leaf $enable_leaves {
+            lassign [center $leaf] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$twin eq "" || $distance < $twin_distance} {
+                set twin $leaf
+                set twin_distance $distance
+            }
+        }
+        set buffer [odb::dbInst_create $block [$twin getMaster] eco_scan_enable_buffer_$enable_index]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set parent [[$twin findITerm A] getNet]
+        set net [odb::dbNet_create $block eco_scan_enable_net_$enable_index]
+        set changed [list $parent $net]
+        foreach member $group {
+            lappend changed [[[lindex $member 0] findITerm SE] getNet]
+        }
+        foreach each $changed {
+            $each setDoNotTouch 0
+        }
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        foreach member $group {
+            set pin [[lindex $member 0] findITerm SE]
+            $pin disconnect
+            $pin connect $net
+        }
+        foreach each $changed {
+            $each setDoNotTouch 1
+            dict set rewired_nets [$each getName] 1
+        }
+        $buffer setDoNotTouch 1
+        incr enable_index
+    }
+}
+puts "eco: $enable_index scan enable leaves for the moved flops"
 
 # Legal placement and routing of what changed
 # Cells that are new, moved or resized since the snapshot are legalized with
@@ -570,18 +638,28 @@ proc repair_hold {} {
 # and a repair here resized over 2,000 cells.
 estimate_parasitics -global_routing
 report_slack moved
-repair_design
+
+# The scan enable and the scan links of the moved flops now run far, and
+# their nets are constant or untimed in the functional mode. The case
+# analysis is lifted while repair_design buffers them, with a margin for
+# what the detailed routes add.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_controls
 repair_hold
 report_slack repaired
 
-set nets [dict keys $clock_nets]
+set nets [dict keys $rewired_nets]
 foreach port $ports {
     lappend nets [[[$block findBTerm $port] getNet] getName]
 }
 route_changes $base_places $nets
 
 # Repair on the routed nets
-# Setup, and hold where it misses, on extracted parasitics. Setup is aimed
+# Slew and capacitance, setup, and hold where they miss, on extracted
+# parasitics, since the detailed routes of the long nets to the north edge
+# come out slower than their global routes. Setup is aimed
 # 10 ps beyond the 5 ps that a round must leave, since routing takes some
 # of it back. Each round routes only its own changes, and up to three
 # rounds are run.
@@ -590,6 +668,7 @@ for {set round 1} {$round <= 3} {incr round} {
     report_slack "routed $round"
     set setup_miss 0
     set hold_miss 0
+    set limit_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     foreach corner {slow fast} {
         if {[worst_slack -max -corner $corner] < 5.0} {
             set setup_miss 1
@@ -598,11 +677,16 @@ for {set round 1} {$round <= 3} {incr round} {
             set hold_miss 1
         }
     }
-    if {!$setup_miss && !$hold_miss} {
+    if {!$setup_miss && !$hold_miss && !$limit_miss} {
         break
     }
     set before [snapshot]
     global_route -start_incremental
+    if {$limit_miss} {
+        unset_case_analysis $test_controls
+        repair_design -slew_margin 20 -cap_margin 20
+        set_case_analysis 0 $test_controls
+    }
     if {$setup_miss} {
         repair_timing -setup -setup_margin 15 -repair_tns 100
     }
