@@ -834,14 +834,18 @@ by a count of the base, and works in this order:
    every register would move keeps the moved flop nearest to it, so that the
    frozen tree loses no branch. The scan connections are not touched, so
    every chain keeps its order.
+#. The moved flops' scan enable pins get leaves of the scan enable tree of
+   their own, built the way the base builds that tree.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
-   routes. Hold repair may use only the slowest delay cell, which the layout
-   otherwise leaves out.
+   routes. The case analysis on ``scan_en`` and ``scan_mode`` is lifted
+   while slew and capacitance are repaired, so that the moved flops' scan
+   links and enables, now long, get buffers too. Hold repair may use only
+   the slowest delay cell, which the layout otherwise leaves out.
 #. The changed cells are legalized with every other cell locked, and their
    nets are routed again.
-#. Setup, and hold where it misses, are then repaired on extracted
-   parasitics, in up to three rounds that each route only their own
-   changes. Setup waits for this step because the global routes of the long
+#. Slew, capacitance, setup, and hold where they miss, are then repaired
+   on extracted parasitics, in up to three rounds that each route only
+   their own changes. Setup waits for this step because the global routes of the long
    nets to the north edge misjudge it.
 #. Fill goes back in and the supplies are connected.
 
