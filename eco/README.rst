@@ -44,6 +44,8 @@ reads. It finds every object by name, pin or position:
 #. The moved flops' SE pins get scan enable leaves of their own, built as
    the base builds its tree: runs of at most 24 pins in tiles of 10 um,
    each buffer a copy of the nearest standing leaf on its parent net.
+#. The input flops, which now drive the long nets from the band to the
+   camera logic, become SDFHx3. Its clock pin loads no more than SDFHx1's.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
    routes. The case analysis on scan_en and scan_mode is lifted while
    repair_design runs, so that the scan links and enables of the moved

@@ -643,6 +643,15 @@ report_slack moved
 # their nets are constant or untimed in the functional mode. The case
 # analysis is lifted while repair_design buffers them, with a margin for
 # what the detailed routes add.
+# The input flops drive the long nets from the band to the camera logic,
+# so they take SDFHx3, which drives them harder and loads the clock no more
+# than SDFHx1, and spares buffers on those nets.
+foreach flop $input_flops {
+    if {[regexp {^SDFHx\d(_ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> flavour]} {
+        replace_cell [$flop getName] SDFHx3$flavour
+    }
+}
+
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
 repair_design -slew_margin 20 -cap_margin 20
