@@ -836,6 +836,9 @@ by a count of the base, and works in this order:
    every chain keeps its order.
 #. The moved flops' scan enable pins get leaves of the scan enable tree of
    their own, built the way the base builds that tree.
+#. The moved input flops, which now drive long nets from the band to the
+   camera logic, are sized up to ``SDFHx3``, whose clock pin loads the
+   spare leaves no more than ``SDFHx1``'s.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
    routes. The case analysis on ``scan_en`` and ``scan_mode`` is lifted
    while slew and capacitance are repaired, so that the moved flops' scan
@@ -865,8 +868,8 @@ The base keeps room for it in these ways:
 * The base layout is timed with the ECO's downstream budget, so the
   downstream ports already meet 484 ps inside the block.
 
-The move touches the boundary flops of two camera ports, about 880 flops,
-and the buffers in front of them. At most 5% of the base's cells may be
+The move touches the boundary flops of two camera ports, 846 flops, and the
+buffers in front of them. At most 5% of the base's cells may be
 added or moved, and the ECO's own floorplan check counts them against the
 base's DEF. The ECO's other checks are the core skew in both modes at SS
 and FF and the downstream margin at 588 ps.
