@@ -164,3 +164,13 @@ figures of the last whole sign-off in signoff.csv.
      - 
      - 
      - 2
+   * - eco_trial.rst
+     - ECO on the routed base of 6b0304b, its own checks, proof equivalent
+     - +17.5
+     - 
+     - +7.9
+     - 
+     - 1,776 (the base's notch markers)
+     - 
+     - 2,204 added, 2,182 moved, 1,503 removed (4.47% of 98,096)
+     - 2
