@@ -46,14 +46,15 @@ FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tc
 # Content stamps
 # A stage depends on a stamp of its committed inputs, not on the files, and
 # the stamp is rewritten only when their content changes. A checkout that
-# only changes dates then redoes nothing.
+# only changes dates then redoes nothing. Each make writes its own temporary
+# file, since the two levels' sign-off may run side by side.
 STAMP_DIR := $(FLOW_BUILD)/stamps
 .PHONY: content-check
 define content_stamp
 $(STAMP_DIR)/$(1).sum: $(2) content-check
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 stamp = $(STAMP_DIR)/$(1).sum
 
