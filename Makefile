@@ -29,20 +29,21 @@ ci-signoff:
 .PHONY: signoff-marb release
 OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-final-floorplan
 SIGNOFF_FLAGS ?=
+# The two levels' sign-off runs may go side by side (SIGNOFF_JOBS=-j2), each
+# on a share of the cores, since the ECO needs only marb's routed database.
+SIGNOFF_JOBS ?= -j1
+SIGNOFF_CORES ?= -j 8
 
 signoff:
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
 	$(MAKE) flow-all
-	@status=0; \
-	$(MAKE) signoff-marb || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-marb signoff-eco
 
 signoff-marb:
 	@status=0; for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/marb.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/marb.toml $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 release:

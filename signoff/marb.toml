@@ -1,5 +1,8 @@
 # Orchha-MARB, flat, on ASAP7
 include = "signoff/marb.limits.toml"
+# The timing audit of a mode at SS reads every port's paths on its own, which
+# takes close to an hour on this block, past the command's default time-out.
+patience = 2
 design = "design.json"
 
 [files]

@@ -1,6 +1,9 @@
 # Orchha-MARB after the top-level ECO: cam2 and cam3 on the north edge west
 # of the notch, and the downstream budget at 50%
 include = "signoff/marb_eco.limits.toml"
+# The timing audit of a mode at SS reads every port's paths on its own, which
+# takes close to an hour on this block, past the command's default time-out.
+patience = 2
 design = "design.json"
 
 [files]
