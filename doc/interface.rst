@@ -42,7 +42,9 @@ Clocks and resets
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
      - Scan chains 0 to 15 are clocked by ``clk``, chain 16 by ``ring_clk``.
-       ``scan_out`` is driven low in the RTL and stitched after placement.
+       ``scan_out`` is driven low in the RTL. The chains are stitched after
+       placement and stitched again along the clock leaves once the clock
+       tree stands.
 
 Slave ports
 -----------

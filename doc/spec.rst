@@ -9,8 +9,8 @@ by priority and then by age, within outstanding limits for three traffic
 classes. Reads leave tagged with their port and a reorder slot, so the NoC may
 return them in any order, and each port puts its read data back in order per
 ID in a reorder buffer of two SRAM macros. The block is built flat in ASAP7 at
-850 MHz, with about 52,000 standard cells and twelve ``fakeregfile_128x64``
-macros, in an L-shaped outline whose north-east quarter is left to the
+850 MHz, with about 78,000 standard cells (first planned at 52,000) and
+twelve ``fakeregfile_128x64`` macros, in an L-shaped outline whose north-east quarter is left to the
 display engine's line buffers.
 
 What is seen at the pins and registers (signal lists, ID forms, register map,
@@ -90,7 +90,9 @@ The top has one parameter.
      - 2 to 8. Entries in each of the twelve request queues. A queue entry
        is about 71 bits (the 65-bit request and a 6-bit age), so one step
        of depth moves the block by about 2,000 cells. The first synthesis
-       counts the cells, and the depth is set to come nearest 52,000.
+       counted 78,039 cells at depth 2, so the depth is 2, the legal depth
+       nearest the first plan of 52,000, and the planned size is about
+       78,000.
 
 Request path
 ------------
@@ -656,8 +658,8 @@ reorder logic with a gap of at least 5 um for pin access, and never faces
 another macro.
 
 The four camera bands run cam0 to cam3 from south to north along the west
-edge, each ``S/4`` tall, which is 44.5 um at 178 um. A macro is 33.6 um tall,
-so a band has 10.9 um to spare, not enough for a wide channel between the
+edge, each ``S/4`` tall, which is 54.5 um at 218.16 um. A macro is 33.6 um
+tall, so a band has 20.9 um to spare, not enough for a wide channel between the
 macros of adjacent bands. The pairs of adjacent bands are therefore staggered
 in x, and the request and W buses cross the macros above their M1 to M4
 blockage. M6 is the only horizontal signal layer there, and M5 and M7 carry
@@ -678,48 +680,48 @@ port 452.
    :header-rows: 1
 
    * - Edge
-     - Length at 178 um
+     - Length at 218.16 um
      - Pins
      - Slots
      - Use
    * - west, base
-     - 178 um
+     - 218.16 um
      - 1,776 (cam0 to cam3)
-     - 3,244
-     - 55%
+     - 3,977
+     - 45%
    * - west, after the ECO
-     - 178 um
+     - 218.16 um
      - 888 (cam0, cam1)
-     - 3,244
-     - 27%
+     - 3,977
+     - 22%
    * - north west of the notch, after the ECO
-     - 89 um
+     - 109.08 um
      - 888 (cam2, cam3)
-     - 1,622
-     - 55%
+     - 1,988
+     - 45%
    * - notch west
-     - 89 um
+     - 109.08 um
      - 444 (dsp0)
-     - 1,622
-     - 27%
+     - 1,988
+     - 22%
    * - notch south
-     - 89 um
+     - 109.08 um
      - 444 (dsp1)
-     - 1,622
-     - 27%
+     - 1,988
+     - 22%
    * - south
-     - 178 um
+     - 218.16 um
      - 454 (dn, ``clk``, ``rst_n``)
-     - 3,244
-     - 14%
+     - 3,977
+     - 11%
    * - east, below the notch
-     - 89 um
+     - 109.08 um
      - 58 (ring 22, scan 36)
-     - 1,622
-     - 4%
+     - 1,988
+     - 3%
 
 The west edge in the base and the north edge after the ECO are the densest,
-at the same 55%. Both fall as ``S`` grows.
+at the same 45% (55% at the first estimate of 178 um). Both fall as ``S`` grows.
 
 Power grid
 ~~~~~~~~~~
