@@ -164,6 +164,16 @@ figures of the last whole sign-off in signoff.csv.
      - 
      - 
      - 2
+   * - signoff4.rst
+     - GDS of 528f7c8 and whole sign-off: all passed that finished, the timing audit timed out (SIGNOFF FAIL)
+     - +81.2
+     - 0
+     - +13.5
+     - 44
+     - 1,776 (sign-off: 0; DRC deck passed)
+     - 19,640
+     - 98,084
+     - 2
    * - eco_trial.rst
      - ECO on the routed base of 6b0304b, its own checks, proof equivalent
      - +17.5
