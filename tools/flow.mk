@@ -2,7 +2,7 @@
 # gatesyn synthesizes, laypnr runs the stages of OpenROAD-flow-scripts with
 # the settings and hooks in flow/, and eqcheck proves the placed netlist.
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
