@@ -114,5 +114,5 @@ signoff-eco:
 	@status=0; for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/marb_eco.toml $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/marb_eco.toml $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
