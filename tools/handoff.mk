@@ -24,10 +24,9 @@ HANDOFF_LAYERS := $(ASAP7_DIR)/KLayout/asap7.lyp
 # Levels
 # Each level names its design, its routed database, DEF and GDS, and the
 # SDC of each mode. The ECO revision takes its database from the ECO's own
-# rules and joins make handoff with HANDOFF_LEVELS += marb_eco. These names
-# are read when a rule runs (second expansion), so they may be set after
-# this file is included.
-HANDOFF_LEVELS ?= marb
+# rules. These names are read when a rule runs (second expansion), so they
+# may be set after this file is included.
+HANDOFF_LEVELS ?= marb marb_eco
 
 marb_DESIGN := marb
 marb_ODB := $(FINAL_ODB)
