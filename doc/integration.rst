@@ -384,9 +384,8 @@ commands are listed in tools/README.rst with the tool that runs each step.
    * - ``make handoff-marb``, ``make handoff-marb_eco``
      - the views of one revision. The second runs the ECO first if needed.
    * - ``make handoff``
-     - the views of every level in ``HANDOFF_LEVELS``, which is ``marb``
-       unless set (``make handoff HANDOFF_LEVELS="marb marb_eco"`` builds
-       both)
+     - the views of every level in ``HANDOFF_LEVELS``, which is both
+       revisions unless set
    * - ``make handoff-bad``
      - the read-backs on an abstract that blocks the notch and a fast model
        with slow delays, both of which must fail
@@ -396,8 +395,8 @@ commands are listed in tools/README.rst with the tool that runs each step.
        ``marb`` and ``marb_eco``, with the figures recorded in
        runs/signoff.csv
    * - ``make release``
-     - ``make signoff`` with the release bars on the sign-off of ``marb``,
-       under which any open item fails
+     - ``make signoff``, then the sign-off of ``marb`` and of ``marb_eco``
+       again under the release bars, under which any open item fails
 
 ``make signoff`` does not write the hand-off views, so ``make handoff`` is
 run after it on the same databases. A view is signed off only once
