@@ -74,6 +74,32 @@ Slacks are the layout tool's on its own extraction, read in one session
 with both corners. Skew, margin and slew are the project's scripts, one
 corner a session.
 
+Sign-off
+--------
+
+Groups of ``signoff run signoff/marb_eco.toml --only ...`` on the trial
+layout, each with its own ``--out``:
+
+::
+
+   PASS  frozen       10 of 10 items passed, 174 s
+   figures: cells_added=2204 cells_removed=1503 cells_resized=1025 cells_moved=2182 nets_rerouted=8616
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 57 s
+   PASS  rtl          6 of 6 items passed, 113 s
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  macros       7 of 7 items passed, 344 s
+   PASS  routing      5 of 5 items passed, 830 s
+   PASS  electrical   13 of 13 items passed, 627 s
+   PASS  slack        39 of 39 items passed, 631 s
+   pass setup/func/SS: 0.025206 ns (at least 0), cam2_bready to u_port_cam2.bid[1]$_DFFE_PP_/D
+   pass hold/func/FF: 0.006407 ns (at least 0), g_queue[9].u_queue.in_req[37]$_DFF_P_/QN to g_queue[9].u_queue.g_entry[1].entry_req[37]$_DFF_P_/D
+
+Sign-off counts more cells as resized than the ECO's own figure, which
+leaves out those that also moved. Its worst setup path at SS starts at
+cam2_bready, which runs from the north edge to the B buffer's load logic,
+still in the cam2 band, and back to the moved bid register.
+
 How we got there
 ----------------
 
