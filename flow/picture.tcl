@@ -8,7 +8,13 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(MARB_DEF)
 set wires [expr {[info exists ::env(MARB_WIRES)] && $::env(MARB_WIRES)}]
-# The routed picture goes into the run records, so it is drawn coarser.
-set resolution [expr {$wires ? 0.5 : 0.25}]
-save_image -resolution $resolution -display_option [list Layers/* $wires] -display_option [list Nets/* $wires] \
-    -display_option {Instances/* true} $::env(MARB_PNG)
+# The routed picture leaves out the mesh on M8 and M9 and its vias, which
+# covers the whole block and hides the signal layers under it.
+set options [list -display_option [list Layers/* $wires] -display_option [list Nets/* $wires] \
+    -display_option {Instances/* true}]
+if {$wires} {
+    foreach layer {V7 M8 V8 M9} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
+save_image -resolution 0.25 {*}$options $::env(MARB_PNG)
