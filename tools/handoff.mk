@@ -20,6 +20,7 @@ HANDOFF_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 HANDOFF_LAYERS := $(ASAP7_DIR)/KLayout/asap7.lyp
+HANDOFF_SDC_SOURCES := $(wildcard constraints/*.sdc)
 
 # Levels
 # Each level names its design, its routed database, DEF and GDS, and the
@@ -94,15 +95,17 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $$$$($(1)_GDS)
 	cp $$< $$@
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc: $$$$($(1)_SDC_$(mode))
+# The SDC of a revision may source the base's from its own folder, which
+# the hand-off folder does not hold, so the copy has it inlined.
+$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc: $$$$($(1)_SDC_$(mode)) $(HANDOFF_SDC_SOURCES) flow/flatten_sdc.py
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs $(HANDOFF_DIR)/$(1)/work
-	cp $$< $$@
+	$(PYTHON) flow/flatten_sdc.py $$< $$@
 
 # The models' SDC leaves out set_driving_cell, since write_timing_model
 # would add the input driver's delay to every arc from the clock port.
-$(HANDOFF_DIR)/$(1)/work/model_$(mode).sdc: $$$$($(1)_SDC_$(mode))
+$(HANDOFF_DIR)/$(1)/work/model_$(mode).sdc: $$$$($(1)_SDC_$(mode)) $(HANDOFF_SDC_SOURCES) flow/flatten_sdc.py
 	@mkdir -p $(HANDOFF_DIR)/$(1)/work
-	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	$(PYTHON) flow/flatten_sdc.py $$< $$@ --drop set_driving_cell
 	@! grep -n "set_driving_cell" $$@ || (echo "$$@ still sets a driving cell"; rm -f $$@; exit 1)
 )
 
