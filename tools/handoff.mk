@@ -167,7 +167,8 @@ endef
 $(foreach level,marb marb_eco,$(eval $(call handoff_level,$(level))))
 
 # The read-backs must fail on a notch that the abstract blocks and on a fast
-# model that carries the slow corner's delays.
+# model that carries the slow corner's delays, and the SDC flattener on a
+# source from its own folder that it cannot inline.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 handoff-bad: $(HANDOFF_DIR)/marb/marb.lef $(HANDOFF_DIR)/marb/marb.def $(HANDOFF_DIR)/marb/marb_func_ss.lib
@@ -186,3 +187,8 @@ handoff-bad: $(HANDOFF_DIR)/marb/marb.lef $(HANDOFF_DIR)/marb/marb.def $(HANDOFF
 		$(STA) -exit flow/handoff_model_check.tcl > $(HANDOFF_BAD)/model_check.log 2>&1; then \
 		echo "the model read-back passed a fast model with the slow delays"; exit 1; fi
 	@grep -h "^FAIL" $(HANDOFF_BAD)/model_check.log | tail -3
+	printf 'source [file join [file dirname [info script]] constraints marb_func.sdc]\n' > $(HANDOFF_BAD)/unflattened.sdc
+	@if $(PYTHON) flow/flatten_sdc.py $(HANDOFF_BAD)/unflattened.sdc $(HANDOFF_BAD)/flat.sdc \
+		2> $(HANDOFF_BAD)/flatten.log; then \
+		echo "the SDC flattener passed a source that it did not inline"; exit 1; fi
+	@cat $(HANDOFF_BAD)/flatten.log
