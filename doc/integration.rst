@@ -249,8 +249,8 @@ joins M8 to M6 with a strap of each rail every 6.25 um, and each register
 file has M5 straps of its own every 1.2 um.
 
 The static drop was analysed with the feed array below, one bump per rail on
-a 50 um grid on M9, and the chip must provide exactly this array. We closed
-the drop in the grid rather than by moving the bumps, so a different array
+a 50 um grid on M9, and the chip must provide exactly this array. The drop was closed
+in the grid rather than by moving the bumps, so a different array
 needs the analysis to be run again.
 
 .. list-table::
@@ -310,7 +310,8 @@ same way at the top.
 
 The models have been read back by OpenSTA only. Each arc comes twice, once
 with an ``sdf_cond`` for the early delays, and another reader should be
-checked on that. The hand-off SDC of each mode is the block's own, and it
+checked on that. The hand-off SDC of each mode is the block's own, with the
+base's SDC inlined where the ECO revision's sources it, and it still
 sources the sign-off command's SDC procedures for the reference of the port
 budgets, so a reader needs that file as well. runs/handoff.rst describes the
 models and their read-backs.
@@ -388,7 +389,8 @@ commands are listed in tools/README.rst with the tool that runs each step.
        revisions unless set
    * - ``make handoff-bad``
      - the read-backs on an abstract that blocks the notch and a fast model
-       with slow delays, both of which must fail
+       with slow delays, and the SDC flattener on a source it cannot
+       inline, all of which must fail
    * - ``make signoff``
      - both revisions from an empty build folder to GDS, the project's own
        checks, the equivalence proof of the ECO and the sign-off of

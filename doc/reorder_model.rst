@@ -8,7 +8,7 @@ reorder slots when it is granted, and it goes downstream with the ARID
 data. The reorder buffer (marb_rob) writes every returning beat into its slot,
 sends each beat upstream once every earlier beat of its ID has gone, and hands
 the slot back to the hub after its last beat has left on R. Because this
-ordering is a main job of the block, we model-checked it in Murphi before
+ordering is a main job of the block, it was model-checked in Murphi before
 marb_rob was written. This document gives the rules that the RTL must follow,
 the two models that check them and what they found.
 
@@ -59,7 +59,7 @@ is granted again only after its free pulse has passed the hub's input register.
 Rules for marb_rob
 ------------------
 
-The architecture leaves several choices open. We decided them as follows, and the
+The architecture leaves several choices open. They are decided as follows, and the
 models check the design with these choices.
 
 Slot state
@@ -246,7 +246,7 @@ Counterexamples
 
 The models found no flaw in the protocol as the architecture and the
 Orchha-MARB interface give it. Every counterexample came from a choice that
-the architecture leaves open, and each shows why we took the other choice. Each is a case for
+the architecture leaves open, and each shows why the other choice was taken. Each is a case for
 the testbench.
 
 .. list-table::
@@ -289,7 +289,7 @@ the testbench.
      - The age matrix. Testbench: two reads of one ID returned in the reverse
        order.
 
-We also checked that the checks catch what they should. With the hub's free
+The checks were also seen to catch what they should. With the hub's free
 mask ignored, the pipeline model fails at once on a slot granted twice. With
 the read hold removed, it finds a due beat that loses the read port four
 times. In that trace (23 edges) the master holds ``rready`` low for most

@@ -129,7 +129,7 @@ port. The edges below are counted from the upstream handshake.
 For example, a read taken on ``cam1_ar`` at edge 0 with every other queue
 empty and ``dn_arready`` high is seen on ``dn_ar`` after edge 4 and completes
 its downstream handshake at edge 5. That is four register stages, one under
-the limit of five. We keep the spare stage for a repeater on the longest
+the limit of five. The spare stage is kept for a repeater on the longest
 camera route, should placement need it.
 
 The ready of each port is a flop driven by a credit counter that starts at
@@ -158,7 +158,7 @@ queue can win on consecutive cycles.
 
 The risk of the loop is its span. Its inputs come from twelve queues fed from
 three sides of the L, and its completions are credited from the south edge.
-We close it in one cycle by registering every input at the hub before the
+It closes in one cycle by registering every input at the hub before the
 loop reads it, so that the loop itself spans only the hub. The cost is
 latency on the inputs, which the next sections count.
 
@@ -267,7 +267,7 @@ high.
 
 A single port cannot keep ``dn_w`` busy by itself with 8-beat bursts, because
 its buffer holds one burst, and the next burst can only enter as the pops
-free room. By our estimate one port alone reaches about half the W channel
+free room. By the specification's estimate one port alone reaches about half the W channel
 with 8-beat bursts. Two or more writing ports can fill it.
 
 Read return
@@ -309,8 +309,8 @@ That is five cycles, one under the limit of six. The macro's clock-to-output
 (218 ps) and setup (50 ps) come from a typical-only model, so the stage
 figures at edges 3 and 4 are estimates. Note that a fresh beat is read from
 the macro at the edge right after the one that wrote it. Both macro clocks are
-on ``clk`` and the macro's timing model has no check between them, so we take
-this as legal, and the simulation model of the macro must return the new
+on ``clk`` and the macro's timing model has no check between them, so this is
+taken as legal, and the simulation model of the macro must return the new
 data.
 
 A beat is due when every earlier beat of its ID has left upstream. A slot is
@@ -597,7 +597,7 @@ from there along both arms.
 Die size
 ~~~~~~~~
 
-Starting utilization is 52% over the L. We size the L from the synthesized
+Starting utilization is 52% over the L. The L is sized from the synthesized
 netlist, counting every flop at the area of the scan flop it becomes
 (``SDFHx1``, 0.365 um2, against 0.292 um2 for ``DFFHQNx1``), because the swap
 comes after the floorplan and would otherwise raise the utilization by about
@@ -644,7 +644,7 @@ depth, most of it in registers: the 8-beat write buffers, the reorder
 buffers' three-beat output stages and per-slot wait counters, and the issue
 and landing FIFOs at the south edge. The die is therefore sized at
 ``S`` = 218.16 um, the nearest square on the 0.54 um row step whose L gives
-52.00%. The sizing record in runs/ gives the figures. The utilization over the L is measured by our own floorplan
+52.00%. The sizing record in runs/ gives the figures. The utilization over the L is measured by the project's own floorplan
 check, because the sign-off command's figure covers the bounding box.
 
 Macros and bands
@@ -672,7 +672,7 @@ Pins
 ~~~~
 
 Pins on vertical edges use M4 and M6, and pins on horizontal edges M5 and M7.
-We place pins on every second track, which gives 1/0.096 + 1/0.128, or 18.2,
+Pins stand on every second track, which gives 1/0.096 + 1/0.128, or 18.2,
 slots per micrometre of edge. A slave port has 444 pins and the downstream
 port 452.
 
@@ -737,8 +737,8 @@ The grid is fed at points that stand for the chip's bumps, one per rail on a
 50 um grid on M9, never over the whole top layer. The VSS array sits 12.5 um
 east and 25 um north of the VDD array, and the mesh is spaced so that every
 bump of either rail lands where an M9 strap of its rail crosses an M8 strap
-of the same rail. The array is the chip's, so we close the drop in the grid
-and never move a bump to suit the block. The integration notes give the
+of the same rail. The array is the chip's, so the drop is closed in the grid
+and no bump moves to suit the block. The integration notes give the
 array. The static drop must stay within 3% on each rail, with 2.0 mW taken
 for each macro (24 mW for the twelve).
 
@@ -972,7 +972,7 @@ Sign-off
 
 ``make signoff`` rebuilds the base and the ECO from a clean checkout to GDS
 and runs the sign-off command on ``marb`` and ``marb_eco``, with the limits of
-this specification. Our own scripts cover what the command does not measure.
+this specification. The project's own scripts cover what the command does not measure.
 The design is flat, so no timing across a hierarchy is needed.
 
 .. list-table::

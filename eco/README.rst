@@ -2,7 +2,7 @@ The top-level ECO
 =================
 
 The ECO follows the SoC floorplan rework, which pushes the NoC router away
-from our south edge. Camera ports 2 and 3 (``cam2_*`` and ``cam3_*``, fill
+from the block's south edge. Camera ports 2 and 3 (``cam2_*`` and ``cam3_*``, fill
 inputs included) move from the north half of the west edge to the north edge
 west of the notch, and the downstream input and output delays rise from 470
 to 588 ps. The RTL, the register file placement, the power grid and the

@@ -17,7 +17,7 @@ check on the first routed layout failed at the slow corner:
    FAIL clock skew func slow: 130.5 ps, over 80 ps
    func fast clk: 26608 clock pins, latency 129.9 to 200.9 ps, skew 70.9 ps
 
-Both ends were our own additions. The latest pins hang behind the clock gate
+Both ends were the project's own additions. The latest pins hang behind the clock gate
 u_rob_cam3.g_resp[4].u_resp_clock_gate, whose clock pin the spare leaf
 clock_spare_leaf_4 had taken over as one of its "four nearest register
 pins". The gate then sat a full level deeper than the tree builder had put
@@ -50,7 +50,7 @@ clock pin, and the spare leaves take register pins only, never a clock gate.
 
 The check takes the late arrival at every register and register file clock
 pin, on parasitics that the layout tool extracts, one corner a session. Clock gates
-are no sinks. After the fix the two ends are again our own leaves, but
+are no sinks. After the fix the two ends are again the project's own leaves, but
 within the limit: the spare leaves, with four loads each, reach their
 registers at 250 to 253 ps, about 25 ps before the mean of 277 ps, and the
 register file leaves, with 50 fF each, at up to 301 ps. The loads that the

@@ -100,8 +100,8 @@ leaves out those that also moved. Its worst setup path at SS starts at
 cam2_bready, which runs from the north edge to the B buffer's load logic,
 still in the cam2 band, and back to the moved bid register.
 
-How we got there
-----------------
+How the script came to be
+-------------------------
 
 The first try ran on the base as it stood, with 13 spare leaves at 8 um
 pitch and no room kept along the north edge. The placer had to push 3,101

@@ -5,8 +5,8 @@ The base flow takes the 78,097 synthesized cells of marb to 106,685 placed
 instances. 18,562 of those are buffers that the timing repair added for
 hold, 17% of the layout's cells. The rest of the growth is the port buffers
 (2,976), setup and slew repair (4,297), the scan enable tree (1,405) and the
-clock tree. We counted the hold buffers by the kind of path that they delay,
-found why each large group needs them, and took away the largest one.
+clock tree. The hold buffers were counted by the kind of path that they delay, the
+cause of each large group found, and the largest one taken away.
 
 Census
 ------
@@ -146,7 +146,7 @@ The hold margin
 
 ``HOLD_SLACK_MARGIN`` is 15 ps on top of the 8 ps hold uncertainty of the
 SDC. It applies to the repairs after the clock tree and after global
-routing, which time on estimated wires. We rebuilt the layout with 5 ps,
+routing, which time on estimated wires. The layout was rebuilt with 5 ps,
 with and without the new chain order. The repair of the routed database,
 which runs on extracted wires with 5 ps of margin, is the same in all
 builds.
@@ -194,9 +194,9 @@ With the chains in placement order the margin cost about 6,600 buffers,
 5,400 of them on scan links just short of it. With the chains along the
 leaves it costs 84, and it spares the routed database any repair. The
 repair after global routing left +15.0 and +15.1 ps on estimated wires in the 15 ps
-builds, and routing and extraction took 7 to 11 ps off that. We keep 15 ps
+builds, and routing and extraction took 7 to 11 ps off that. The flow keeps 15 ps
 for that reason. The two 5 ps builds also came out with less setup slack
-(+37.6 and +56.5 ps against +83.5 and +87.2 ps), which we have not traced. The
+(+37.6 and +56.5 ps against +83.5 and +87.2 ps), which has not been traced. The
 flow's own figure is close to sign-off's: on the base layout, which is the
 one that the third sign-off read (106,685 cells), the flow reads +9.1 ps of
 hold at FF and sign-off read +10.7 ps.

@@ -15,10 +15,10 @@ specification's 2.0 mW per macro.
 Where the drop accumulates
 --------------------------
 
-To split the worst drop by layer we ran the flow's own drop analysis
+To split the worst drop by layer, the record runs the flow's own drop analysis
 (OpenROAD ``analyze_power_grid``) on the same layout, with sign-off's
 instance power, its sheet resistances and its 36 feed points per rail. It
-gave exactly sign-off's figures. We then made one group of layers ideal at a
+gave exactly sign-off's figures. Each run then made one group of layers ideal at a
 time and read the new worst drop. The figures do not add up, since the
 current finds other paths, but they show which layers matter.
 

@@ -14,7 +14,7 @@ tools/logs/notch_markers.txt):
    Short    222  222  222  222
 
 The plan's fallback for a tool that fails on the outline is the bounding box
-with the notch blocked on every layer. We took it only if sign-off confirmed
+with the notch blocked on every layer. It was taken only if sign-off confirmed
 the markers, so the routed block went to sign-off's routing check, which runs
 OpenROAD's checker afresh with the technology LEF's rules:
 

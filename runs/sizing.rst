@@ -2,7 +2,7 @@ Sizing: request-queue depth
 ===========================
 
 The request-queue depth sets the size of the block most, and the
-specification lets it lie between 2 and 8. We synthesized the present RTL at
+specification lets it lie between 2 and 8. The present RTL was synthesized at
 four depths with the project's synthesis script (slow corner, every register
 kept) and took the depth whose cell count comes nearest the planned 52,000.
 The outline was then sized from the netlist at that depth.
