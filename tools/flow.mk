@@ -270,7 +270,7 @@ $(REPORT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 
 # The project's own checks of the final layout. Each timing check runs in a
 # session of its own for each corner, on parasitics that laypnr extracts.
-.PHONY: check-skew check-eco-ports check-final-floorplan
+.PHONY: check-skew check-eco-ports check-eco-flops check-eco-flops-bad check-final-floorplan
 
 check-skew: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
@@ -289,6 +289,22 @@ check-eco-ports: $(FINAL_ODB)
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(CHECK_DIR)/eco_ports.log 2>&1; \
 		status=$$?; grep -h "downstream" $(CHECK_DIR)/eco_ports.log || echo "FAIL downstream margin: no result"; \
 		exit $$status
+
+# The cam2 and cam3 port flops' slack to their next stage in the base, which
+# the specification keeps at 150 ps or more for the ECO's longer wires. The
+# bad run asks for more than the period, which no layout has, and must fail.
+ECO_FLOP_SLACK ?= 150
+check-eco-flops: $(FINAL_ODB)
+	@mkdir -p $(CHECK_DIR)
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+		MARB_MIN_SLACK=$(ECO_FLOP_SLACK) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_port_flops.tcl > $(CHECK_DIR)/eco_flops.log 2>&1; \
+		status=$$?; grep -h "port flops" $(CHECK_DIR)/eco_flops.log || echo "FAIL port flops: no result"; \
+		exit $$status
+
+check-eco-flops-bad: $(FINAL_ODB)
+	@if $(MAKE) --no-print-directory check-eco-flops ECO_FLOP_SLACK=2000 CHECK_DIR=$(CHECK_DIR)/bad; then \
+		echo "the port flop check passed a limit above the period"; exit 1; fi
 
 # Utilization over the L, and the floorplan and scan rules, on the final DEF
 check-final-floorplan: $(FINAL_DEF)
