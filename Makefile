@@ -27,7 +27,7 @@ ci-signoff:
 # make release then runs both levels again under the release bars, under
 # which an open item fails and every figure must match the record.
 .PHONY: signoff-marb release release-marb release-marb_eco
-OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-final-floorplan
+OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-eco-flops check-final-floorplan
 # The two levels' sign-off runs may go side by side (SIGNOFF_JOBS=-j2), each
 # on a share of the cores, since the ECO needs only marb's routed database.
 SIGNOFF_JOBS ?= -j1
