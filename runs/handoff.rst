@@ -1,17 +1,23 @@
-Hand-off views of marb
-======================
+Hand-off views of marb and marb_eco
+===================================
 
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database. This
-run built marb from the flow run of 03:15 to 03:19 UTC on 2026-12-24, whose
-sources are those of commit 41035f5 (``6_final.odb`` with its DEF and merged
-GDS). Sign-off has not been run on that database, and the last whole
-sign-off is still open on the static drop (runs/signoff3.rst), so these
-views are not signed off. The ECO revision, marb_eco, is not built yet.
+run built both revisions from the layouts of the release run
+(release1.rst): the base and the ECO that ``make signoff`` built in a clean
+clone of commit ``bcb2a6a`` from an empty build folder, copied into a build
+folder of their own so that the sign-off runs beside it read untouched
+files. The hand-off rules themselves are those of commit ``7fda474`` and,
+for ``make handoff-bad``, the commit after it.
 
-``time make handoff`` took 9 min 43 s on one job, with the layout tool on 4
-threads. The four read-back sessions of the netlist in sta take about 110 s
-each and are most of that time. The writers themselves need about 2 minutes.
+The first ``time make handoff`` built marb in 10 min 0 s on one job, with
+the layout tool on 4 threads, and stopped at marb_eco: the ECO's SDC sources
+the base's from its own folder, and the hand-off folder's copy could not
+find it. The hand-off SDCs are now flattened (``flow/flatten_sdc.py``); the
+second ``time make handoff`` wrote marb's four models again and all of
+marb_eco's views in 15 min 4 s. Both ran beside the two sign-off runs of
+the release on the same machine. The four read-back sessions of the netlist
+in sta take about 110 s each and are most of the time.
 
 Views
 -----
@@ -20,41 +26,44 @@ Views
    :header-rows: 1
 
    * - View
-     - File in ``build/handoff/marb``
+     - File in ``build/handoff/LEVEL``
      - Made by
-     - Size
+     - Size, marb and marb_eco (MB)
    * - GDS
-     - ``marb.gds``
-     - copy of the flow's merged GDS
-     - 145.3 MB
+     - ``LEVEL.gds``
+     - copy of the flow's merged GDS (the ECO's own for marb_eco)
+     - 139.2, 145.3
    * - Abstract
-     - ``marb.lef``
+     - ``LEVEL.lef``
      - ``flow/handoff_abstract.tcl``
-     - 0.64 MB
+     - 0.64, 0.64
    * - Netlist
-     - ``marb.v``
+     - ``LEVEL.v``
      - ``flow/handoff_abstract.tcl``, without taps, fill and decaps
-     - 14.3 MB
+     - 13.6, 13.7
    * - Timing models
-     - ``marb_func_ss.lib``, ``marb_func_ff.lib``, ``marb_shift_ss.lib``,
-       ``marb_shift_ff.lib``
+     - ``LEVEL_func_ss.lib``, ``LEVEL_func_ff.lib``,
+       ``LEVEL_shift_ss.lib``, ``LEVEL_shift_ff.lib``
      - ``flow/handoff_timing.tcl``, one session each
-     - 8.1 to 8.2 MB each
+     - 7.9 to 8.2 each
    * - Parasitics
-     - ``marb_ss.spef``, ``marb_ff.spef``
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
      - ``flow/handoff_timing.tcl``, in the functional session
-     - 129.7 MB each
+     - 126.5, 145.4 each
    * - Constraints
-     - ``marb_func.sdc``, ``marb_shift.sdc``
-     - copies of ``constraints/``
-     - 4.9 and 3.1 kB
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``flow/flatten_sdc.py`` from ``constraints/``: marb_eco's functional
+       SDC with the base's inlined after its downstream budget of 588 ps
+     - 0.005 and 0.003
    * - Routed database
-     - ``marb.odb``, ``marb.def``
-     - copies of the flow's
-     - 230.5 and 126.6 MB
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - copies of the flow's (the ECO's for marb_eco)
+     - 222.0 and 121.5, 229.3 and 126.1
 
 ``views.sha256`` lists the checksums, and is written only after every
-read-back has passed.
+read-back has passed. The macro in both abstracts is named ``marb``, the
+module's name: the revisions differ in their pin map, not in their
+function.
 
 The abstract
 ------------
@@ -78,8 +87,8 @@ Extraction and models
 The parasitics come from the layout tool's own extraction with the ASAP7
 platform's RC rules (``rcx_patterns.rules``), run once for each corner in
 that corner's session. ASAP7 has one set of rules, so the SS and FF files
-hold the same extraction. They differ only in the sixth digit of about 40
-coupling values.
+hold the same extraction, apart from the last digits of a few coupling
+values.
 
 Each timing model is written in a session that has only its own corner's
 Liberty loaded, from the mode's SDC with the ``set_driving_cell`` line
@@ -90,7 +99,8 @@ The models therefore carry the SDC's 5% derates and the register files'
 Read-back
 ---------
 
-Every view was read back by another tool than the one that wrote it.
+Every view was read back by another tool than the one that wrote it, for
+both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -98,71 +108,103 @@ Every view was read back by another tool than the one that wrote it.
    * - View
      - Read by
      - Result
-   * - ``marb.lef``, ``marb.def``
+   * - ``LEVEL.lef``, ``LEVEL.def``
      - openroad: ``read_lef``, ``read_def`` (``flow/handoff_layout_check.tcl``)
      - Pins and sizes match the DEF, supplies on M9, M1 to M8 blocked over
        99.96% to 100% of the L and nowhere outside it
-   * - ``marb.gds``
+   * - ``LEVEL.gds``
      - KLayout (``flow/handoff_gds.py``)
      - One top cell, the L outline, no layer of the kit in the notch
-   * - ``marb_*_*.lib``
+   * - ``LEVEL_*_*.lib``
      - sta: both models of a mode as two corners of one instance
        (``flow/handoff_model_check.tcl``)
      - 3,176 pins, every clock-to-output arc faster at FF
-   * - ``marb.v``, ``marb_*.spef``, ``marb_*.sdc``
+   * - ``LEVEL.v``, ``LEVEL_*.spef``, ``LEVEL_*.sdc``
      - sta: ``read_verilog``, ``link_design``, ``read_spef``, ``read_sdc``
        (``flow/handoff_timing_check.tcl``), each mode at each corner
      - Linked, every loaded net annotated, model pins equal to the ports
-   * - ``marb.odb``
+   * - ``LEVEL.odb``
      - the layout tool, which writes the abstract and the models from the
        copy
-     - 219,791 instances, 109,515 nets, 3,178 pins
+     - as the DEF
 
-From the logs::
+From the logs of marb::
 
-   DEF: marb, 219791 instances, 109515 nets, 3178 pins, outline 7 corners
+   DEF: marb, 210293 instances, 100918 nets, 3178 pins, outline 7 corners
    LEF: macro marb BLOCK, 218.160 x 218.160 um, 3178 pins, 3204 obstructions
+   LEF: supply pin VDD POWER, 42 straps on M9
+   LEF: supply pin VSS GROUND, 43 straps on M9
    LEF: M6 blocked over 99.96% of the outline
    PASS abstract: outline, pins and obstructions agree with the DEF, the notch is free
    GDS: outline 6 corners, bounding box (0,0;218.16,218.16), notch 11898.4 um2
    PASS gds: one top cell, an outline with a notch, and no layer of the kit in the notch
-   Model slow: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 179.5 to 760.9 ps
-   Model fast: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 95.3 to 402.7 ps
+   Model slow: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 216.1 to 797.8 ps
+   Model fast: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 113.2 to 423.2 ps
    PASS models: every clock-to-output arc is faster at the fast corner
-   Netlist: 106697 instances, 109513 nets, 3176 ports
-   Found 26 unannotated drivers.
+   Netlist: 98096 instances, 100916 nets, 3176 ports
+   Found 29 unannotated drivers.
+
+and of marb_eco::
+
+   DEF: marb, 212634 instances, 101619 nets, 3178 pins, outline 7 corners
+   LEF: macro marb BLOCK, 218.160 x 218.160 um, 3178 pins, 3118 obstructions
+   PASS abstract: outline, pins and obstructions agree with the DEF, the notch is free
+   PASS gds: one top cell, an outline with a notch, and no layer of the kit in the notch
+   Model slow: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 216.1 to 798.6 ps
+   Model fast: 3176 pins, 1953 inputs, 1213 outputs with a clock arc, 113.2 to 428.2 ps
+   PASS models: every clock-to-output arc is faster at the fast corner
+   Netlist: 98797 instances, 101617 nets, 3176 ports
+   Found 30 unannotated drivers.
 
 The sta sessions also give the slack of the hand-off netlist on the
-hand-off SPEF and SDC. The last sign-off, on an earlier layout, read 86.6 ps
-of setup and 10.7 ps of hold.
+hand-off SPEF and SDC, that is on the layout tool's extraction. Sign-off's
+own figures (release1.rst) are +81.2 ps setup at SS and +13.5 ps hold at FF
+for marb, and +25.2 and +6.4 ps for marb_eco: the hand-off sessions read
+marb's setup 16 ps worse and marb_eco's 1.6 ps worse, and hold within
+1.5 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
-     - Setup (ps)
-     - Hold (ps)
+     - marb setup (ps)
+     - marb hold (ps)
+     - marb_eco setup (ps)
+     - marb_eco hold (ps)
    * - func SS
-     - +84.4
-     - +30.8
+     - +65.0
+     - +29.7
+     - +23.6
+     - +30.6
    * - func FF
-     - +346.2
-     - +9.2
+     - +332.6
+     - +13.6
+     - +301.2
+     - +7.9
    * - shift SS
-     - +894.9
-     - +39.2
+     - +884.8
+     - +36.2
+     - +884.8
+     - +34.7
    * - shift FF
-     - +1046.6
-     - +9.2
+     - +1,040.1
+     - +13.6
+     - +1,040.1
+     - +7.9
+
+marb_eco's functional setup is at the downstream budget of 588 ps, the
+base's at 470 ps.
 
 Each read-back was seen to fail once on a bad input. ``make handoff-bad``
-gives the layout check an abstract with an M3 obstruction in the notch, and
-the model check a slow model renamed as the fast one. By hand, the GDS check
-got a copy of the GDS with an M3 box in the notch, and the netlist check a
-model with one pin renamed::
+gives the layout check an abstract with an M3 obstruction in the notch, the
+model check a slow model renamed as the fast one, and the SDC flattener a
+source from its own folder that it cannot inline. By hand, in an earlier
+run, the GDS check got a copy of the GDS with an M3 box in the notch, and
+the netlist check a model with one pin renamed::
 
    FAIL abstract: obstruction on M3 at (150.000, 150.000, 160.000, 160.000) covers 100.000 um2 outside the outline
-   FAIL models: u_block/scan_out[0] 537.9 ps at the fast corner, 537.9 ps at the slow one
+   FAIL models: u_block/scan_out[0] 550.3 ps at the fast corner, 550.3 ps at the slow one
+   flatten_sdc: still sources by [info script]: source [file join [file dirname [info script]] constraints marb_func.sdc]
    FAIL gds: 30/0 covers 100.0 um2 of the notch
    FAIL model pins: missing dn_arvalid, extra dn_arvalid_renamed
 
@@ -186,7 +228,12 @@ Open
 - Each model arc comes twice, the early delays in the group with an
   ``sdf_cond``. sta times both, so setup sees the later and hold the
   earlier. Another reader of the models has not been tried.
-- The 26 unannotated drivers are unused carry outputs (CON) of adders.
+- The unannotated drivers are unused carry outputs (CON) of adders, 28 in
+  each revision, and outputs that drive no load at all: the clock leaf
+  buffer ``clkbuf_leaf_103_clk`` in both revisions, and in marb_eco the
+  scan-enable buffer ``scan_enable_buffer_0_21``, which drives 24 pins in
+  the base and none after the ECO. Neither cell is needed; they are left in
+  place, since the tree and the ECO's cell count are frozen.
 - In shift mode sta leaves 12,762 endpoints behind the clock gates untimed,
   because a gate whose test enable is held at 1 passes no edge there. The
   sign-off command times them. The shift slack above covers the rest.
