@@ -8,8 +8,9 @@ and FF for hold, in ps. Before sign-off they are the flow's own figures
 sign-off's. Overflow is that of global routing, DRC the count of the router's
 markers on the routed database, area the standard cells and macros in um2,
 and cells the placed instances without fill and taps. The routed layout of
-the last run is in marb_routed.png (``make picture-routed``), and the
-figures of the last whole sign-off in signoff.csv.
+the last run is in marb_routed.png (``make picture-routed``), its placement
+by unit in marb_units.png (``flow/unit_picture.py``), and the figures of
+the last whole sign-off of each level in signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +155,6 @@ figures of the last whole sign-off in signoff.csv.
      - 
      - 
      - 2
-   * - handoff.rst
-     - hand-off views of the layout of 41035f5, every read-back passed
-     - +84.4 (hand-off netlist and SPEF)
-     - 
-     - +9.2 (hand-off netlist and SPEF)
-     - 
-     - 
-     - 
-     - 
-     - 2
    * - signoff4.rst
      - GDS of 528f7c8 and whole sign-off: all passed that finished, the timing audit timed out (SIGNOFF FAIL)
      - +81.2
@@ -183,4 +174,34 @@ figures of the last whole sign-off in signoff.csv.
      - 1,776 (the base's notch markers)
      - 
      - 2,204 added, 2,182 moved, 1,503 removed (4.47% of 98,096)
+     - 2
+   * - release1.rst (marb)
+     - GDS of bcb2a6a from an empty build folder, ``make signoff``: SIGNOFF PASS, recorded
+     - +81.2
+     - 0
+     - +13.5
+     - 44
+     - 1,776 (sign-off: 0; DRC deck passed)
+     - 19,640
+     - 98,084
+     - 2
+   * - release1.rst (marb_eco)
+     - the ECO on that base, ``make signoff``: SIGNOFF PASS, recorded
+     - +25.2
+     - 0
+     - +6.4
+     - 
+     - 1,776 (the base's notch markers; sign-off: 0)
+     - 19,741
+     - 98,785 (2,204 added, 2,182 moved: 4.47%)
+     - 2
+   * - handoff.rst
+     - hand-off views of both revisions of release1.rst, every read-back passed
+     - +65.0 and +23.6 (hand-off netlist and SPEF)
+     - 
+     - +13.6 and +7.9 (hand-off netlist and SPEF)
+     - 
+     - 
+     - 
+     - 
      - 2
