@@ -10,7 +10,8 @@ markers on the routed database, area the standard cells and macros in um2,
 and cells the placed instances without fill and taps. The routed layout of
 the last run is in marb_routed.png (``make picture-routed``), its placement
 by unit in marb_units.png (``flow/unit_picture.py``), and the figures of
-the last whole sign-off of each level in signoff.csv.
+the last whole sign-off of each level in signoff.csv, which
+``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
