@@ -141,8 +141,14 @@ marb_eco's worst setup path runs from ``cam2_bready`` at the north edge to
 the B channel's load logic, which stayed in the cam2 band, and back to the
 moved ``bid`` register. Its worst hold path at FF, +6.4 ps, joins two flops
 of request queue 9 in the hub, neither of which the ECO moved. The base's worst hold
-at FF is +13.5 ps, so that path lost at least 7 ps in the ECO; the cause has
-not been traced.
+at FF is +13.5 ps, so that path lost at least 7 ps in the ECO. Its launching
+flop hangs on the clock leaf ``clkbuf_leaf_67_clk``, which drove 55 sinks in
+the base, 45 of them port flops of cam2 (43, ``u_port_cam2.ar_push_req``
+among them) and cam3 (2). The ECO
+moved those onto the spare leaves, as the frozen tree requires, so the leaf
+drives 10 sinks and launches earlier (0.133 ns at FF in marb_eco), while
+the capturing flop behind its clock gate keeps its arrival. Counted in the
+two hand-off netlists.
 
 Figures
 -------
