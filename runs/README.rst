@@ -177,7 +177,7 @@ the last whole sign-off of each level in signoff.csv, which
      - 2,204 added, 2,182 moved, 1,503 removed (4.47% of 98,096)
      - 2
    * - release1.rst (marb)
-     - GDS of bcb2a6a from an empty build folder, ``make signoff``: SIGNOFF PASS, recorded
+     - GDS of bcb2a6a from an empty build folder, ``make release``: SIGNOFF PASS, recorded, and PASS under the release bars
      - +81.2
      - 0
      - +13.5
@@ -187,7 +187,7 @@ the last whole sign-off of each level in signoff.csv, which
      - 98,084
      - 2
    * - release1.rst (marb_eco)
-     - the ECO on that base, ``make signoff``: SIGNOFF PASS, recorded
+     - the ECO on that base, ``make release``: SIGNOFF PASS, recorded, and PASS under the release bars
      - +25.2
      - 0
      - +6.4

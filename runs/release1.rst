@@ -32,7 +32,8 @@ passed: the clock tree, the logic, the outline, the pin order, the pins and
 V7 to M9 are unchanged from the base but for the listed exceptions, and
 every exception matches a change.
 
-The project's own checks, all passed:
+The project's own checks, all passed (the port flop check was added after
+the run):
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,11 @@ The project's own checks, all passed:
    * - Cells added and moved (at most 5% of the base's 98,096)
      -
      - 2,204 added and 2,182 moved, 4.47%
+   * - cam2 and cam3 port flops, 150 ps at SS (``check-eco-flops``,
+       added at ``8406df0`` and run afterwards on a copy of these layouts)
+     - 224.2 ps on the paths leaving the 558 capture flops, 419.9 ps on
+       those reaching the 288 launch flops
+     - the flops moved
    * - Equivalence of the netlist with the unchanged RTL
      - sign-off's equiv check
      - equivalence checker: EQUIVALENT, and sign-off's equiv check
@@ -212,5 +218,18 @@ or estimated:
 Release bars
 ------------
 
-The runs of both levels under the release bars had not finished when this
-record was first committed.
+``make release`` then ran ``signoff run signoff/LEVEL.toml -j 4 --release
+--out build/signoff/release/LEVEL`` for both levels side by side, on the
+same layouts, marb in 3,685 s and marb_eco in 3,401 s:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS marb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS marb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the record check compares every figure with
+runs/signoff.csv, and all matched; both reports carry ``"release": true``.
+The slacks, drop, power and notes were those of ``make signoff`` above.
+Release 1.0 is signed off at commit ``bcb2a6a``.
