@@ -7,6 +7,7 @@
     "rtl/marb_cfg.sv",
     "rtl/marb_cfg_regs.sv",
     "rtl/marb_clock_gate.sv",
+    "rtl/marb_cut_point.sv",
     "rtl/marb_dn.sv",
     "rtl/marb_out_fifo.sv",
     "rtl/marb_port.sv",
@@ -16,7 +17,8 @@
     "rtl/marb_ring_station.sv",
     "rtl/marb_rob.sv",
     "rtl/marb_sram_128x64.sv",
-    "rtl/marb_sync.sv"
+    "rtl/marb_sync.sv",
+    "rtl/marb_version_bit.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,6 +49,10 @@
     "top": "marb_tb",
     "files": [
       "tb/cells/ICGx1_ASAP7_75t_R.v",
+      "tb/cells/AND2x2_ASAP7_75t_R.v",
+      "tb/cells/BUFx2_ASAP7_75t_R.v",
+      "tb/cells/TIEHIx1_ASAP7_75t_R.v",
+      "tb/cells/TIELOx1_ASAP7_75t_R.v",
       "model/marb_ref_pkg.sv",
       "tb/marb_tb_pkg.sv",
       "tb/marb_tb_master.sv",

@@ -28,6 +28,7 @@ module marb_cfg_regs
   input  logic [NCLASS-1:0][7:0] class_count
 );
 
+  // VERSION, one metal-programmable bit each
   localparam logic [15:0] VERSION = 16'h0100;
 
   localparam logic [7:0] ADDR_VERSION     = 8'h00;
@@ -69,6 +70,72 @@ module marb_cfg_regs
     end
   end
 
+  // register selects and write enables
+  // Every decode, write enable and read data bit passes a kept cut point, so
+  // that a metal-only change can add a field without copying these cones.
+  logic [NPORT-1:0][3:0]  port_select;
+  logic [NPORT-1:0][3:0]  port_select_cut;
+  logic [NPORT-1:0][3:0]  port_write;
+  logic [NPORT-1:0][3:0]  port_write_cut;
+  logic [NCLASS-1:0]      limit_select;
+  logic [NCLASS-1:0]      limit_select_cut;
+  logic [NCLASS-1:0]      limit_write;
+  logic [NCLASS-1:0]      limit_write_cut;
+  logic [NCLASS-1:0]      count_select;
+  logic [NCLASS-1:0]      count_select_cut;
+  logic                   version_select;
+  logic                   version_select_cut;
+  logic                   do_write;
+
+  assign do_write = pending && write_q;
+
+  for (genvar p = 0; p < NPORT; p++) begin : g_port_decode
+    for (genvar r = 0; r < 4; r++) begin : g_register
+      assign port_select[p][r] = address_q == ADDR_PORT_BASE + 8'(4 * p + r);
+
+      marb_cut_point u_select_cut (
+        .in (port_select[p][r]),
+        .out(port_select_cut[p][r])
+      );
+
+      assign port_write[p][r] = do_write && port_select_cut[p][r];
+
+      marb_cut_point u_write_cut (
+        .in (port_write[p][r]),
+        .out(port_write_cut[p][r])
+      );
+    end
+  end
+
+  for (genvar c = 0; c < NCLASS; c++) begin : g_class_decode
+    assign limit_select[c] = address_q == ADDR_CLASS_LIMIT + 8'(c);
+    assign count_select[c] = address_q == ADDR_CLASS_COUNT + 8'(c);
+
+    marb_cut_point u_limit_select_cut (
+      .in (limit_select[c]),
+      .out(limit_select_cut[c])
+    );
+
+    assign limit_write[c] = do_write && limit_select_cut[c];
+
+    marb_cut_point u_limit_write_cut (
+      .in (limit_write[c]),
+      .out(limit_write_cut[c])
+    );
+
+    marb_cut_point u_count_select_cut (
+      .in (count_select[c]),
+      .out(count_select_cut[c])
+    );
+  end
+
+  assign version_select = address_q == ADDR_VERSION;
+
+  marb_cut_point u_version_select_cut (
+    .in (version_select),
+    .out(version_select_cut)
+  );
+
   // register storage
   logic [NPORT-1:0][15:0] prio_lo;
   logic [NPORT-1:0][15:0] prio_hi;
@@ -77,9 +144,6 @@ module marb_cfg_regs
   logic [NPORT-1:0][3:0]  urgent_qos;
   logic [NPORT-1:0][1:0]  ar_class;
   logic [NPORT-1:0][1:0]  aw_class;
-  logic                   do_write;
-
-  assign do_write = pending && write_q;
 
   // A class field written with 3 is stored as 2.
   function automatic logic [1:0] class_value(input logic [1:0] field);
@@ -87,7 +151,6 @@ module marb_cfg_regs
   endfunction
 
   for (genvar p = 0; p < NPORT; p++) begin : g_port_regs
-    localparam logic [7:0] BASE = ADDR_PORT_BASE + 8'(4 * p);
     localparam bit DISPLAY = (p < 2);
 
     always_ff @(posedge clk) begin
@@ -99,17 +162,17 @@ module marb_cfg_regs
         urgent_qos[p]      <= 4'hF;
         ar_class[p]        <= DISPLAY ? 2'd0 : 2'd2;
         aw_class[p]        <= DISPLAY ? 2'd0 : 2'd1;
-      end else if (do_write) begin
-        if (address_q == BASE)
+      end else begin
+        if (port_write_cut[p][0])
           prio_lo[p] <= data_q;
-        if (address_q == BASE + 8'd1)
+        if (port_write_cut[p][1])
           prio_hi[p] <= data_q;
-        if (address_q == BASE + 8'd2) begin
+        if (port_write_cut[p][2]) begin
           threshold[p]       <= data_q[3:0];
           pressure_enable[p] <= data_q[4];
           urgent_qos[p]      <= data_q[11:8];
         end
-        if (address_q == BASE + 8'd3) begin
+        if (port_write_cut[p][3]) begin
           ar_class[p] <= class_value(data_q[1:0]);
           aw_class[p] <= class_value(data_q[5:4]);
         end
@@ -128,13 +191,26 @@ module marb_cfg_regs
     always_ff @(posedge clk) begin
       if (rst)
         class_limit[c] <= 8'hFF;
-      else if (do_write && address_q == ADDR_CLASS_LIMIT + 8'(c))
+      else if (limit_write_cut[c])
         class_limit[c] <= data_q[7:0];
     end
   end
 
+  // VERSION
+  logic [15:0] version_value;
+
+  for (genvar b = 0; b < 16; b++) begin : g_version
+    marb_version_bit #(
+      .VALUE(VERSION[b])
+    ) u_bit (
+      .select(version_select_cut),
+      .value (version_value[b])
+    );
+  end
+
   // read and decode
   logic [15:0] read_value;
+  logic [15:0] read_value_cut;
   logic        hit_writable;
   logic        hit_read_only;
 
@@ -143,46 +219,53 @@ module marb_cfg_regs
     hit_writable  = 1'b0;
     hit_read_only = 1'b0;
 
-    if (address_q == ADDR_VERSION) begin
-      read_value    = VERSION;
+    if (version_select_cut) begin
+      read_value    = version_value;
       hit_read_only = 1'b1;
     end
 
     for (int p = 0; p < NPORT; p++) begin
-      if (address_q == ADDR_PORT_BASE + 8'(4 * p)) begin
+      if (port_select_cut[p][0]) begin
         read_value   = prio_lo[p];
         hit_writable = 1'b1;
       end
-      if (address_q == ADDR_PORT_BASE + 8'(4 * p + 1)) begin
+      if (port_select_cut[p][1]) begin
         read_value   = prio_hi[p];
         hit_writable = 1'b1;
       end
-      if (address_q == ADDR_PORT_BASE + 8'(4 * p + 2)) begin
+      if (port_select_cut[p][2]) begin
         read_value   = {4'h0, urgent_qos[p], 3'b000, pressure_enable[p], threshold[p]};
         hit_writable = 1'b1;
       end
-      if (address_q == ADDR_PORT_BASE + 8'(4 * p + 3)) begin
+      if (port_select_cut[p][3]) begin
         read_value   = {10'h000, aw_class[p], 2'b00, ar_class[p]};
         hit_writable = 1'b1;
       end
     end
 
     for (int c = 0; c < NCLASS; c++) begin
-      if (address_q == ADDR_CLASS_LIMIT + 8'(c)) begin
+      if (limit_select_cut[c]) begin
         read_value   = {8'h00, class_limit[c]};
         hit_writable = 1'b1;
       end
-      if (address_q == ADDR_CLASS_COUNT + 8'(c)) begin
+      if (count_select_cut[c]) begin
         read_value    = {8'h00, class_count[c]};
         hit_read_only = 1'b1;
       end
     end
   end
 
+  for (genvar b = 0; b < 16; b++) begin : g_read_data
+    marb_cut_point u_read_cut (
+      .in (read_value[b]),
+      .out(read_value_cut[b])
+    );
+  end
+
   // response
   always_ff @(posedge clk) begin
     if (pending) begin
-      acknowledge_data  <= read_value;
+      acknowledge_data  <= read_value_cut;
       acknowledge_error <= write_q ? !hit_writable : !(hit_writable || hit_read_only);
     end
   end

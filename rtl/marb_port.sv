@@ -164,22 +164,39 @@ module marb_port
   assign awready = aw_ready_q && rst_sync_n;
 
   // priority and pressure
+  // The entry compare and the flag's next value pass kept cut points, where
+  // a metal-only change of the pressure rule joins the standing logic.
   logic [3:0] fill_q;
-  logic       pressure_now;
+  logic       pressure_entry;
+  logic       pressure_entry_cut;
+  logic       pressure_next;
+  logic       pressure_next_cut;
 
   always_ff @(posedge clk) begin
     fill_q <= fill;
   end
 
   if (DISPLAY) begin : g_drain
-    assign pressure_now = pressure_enable && (fill_q <= pressure_threshold);
+    assign pressure_entry = fill_q <= pressure_threshold;
   end else begin : g_fill
-    assign pressure_now = pressure_enable && (fill_q >= pressure_threshold);
+    assign pressure_entry = fill_q >= pressure_threshold;
   end
 
+  marb_cut_point u_entry_cut (
+    .in (pressure_entry),
+    .out(pressure_entry_cut)
+  );
+
+  assign pressure_next = pressure_enable && pressure_entry_cut;
+
+  marb_cut_point u_next_cut (
+    .in (pressure_next),
+    .out(pressure_next_cut)
+  );
+
   always_ff @(posedge clk) begin
-    pressure <= pressure_now;
-    if (pressure_now)
+    pressure <= pressure_next_cut;
+    if (pressure_next_cut)
       prio <= PRIO_URGENT;
     else
       prio <= {1'b0, prio_table[2*fill_q +: 2]};
