@@ -29,8 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 218.16 0 218.16 109.08 109.08 109.08 109.08 218.16 0 218.16
 export CORE_AREA = 1.08 1.08 217.08 1.08 217.08 108 108 108 108 217.08 1.08 217.08
 # Pins go in by script through the footprint hook, which also keeps the
-# flow's own pin placer out.
-export FOOTPRINT_TCL = $(MARB_ROOT)/flow/pins.tcl
+# flow's own pin placer out. The same hook fixes the cut points and VERSION
+# cells before the flow's tie repair.
+export FOOTPRINT_TCL = $(MARB_ROOT)/flow/footprint.tcl
 export POST_FLOORPLAN_TCL = $(MARB_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MARB_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 5 1
