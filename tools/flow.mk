@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/footprint.tcl flow/keep_cells.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/pins_clear.tcl flow/scan_swap.tcl constraints/marb_func.sdc \
 	constraints/marb_func_eco.sdc
 
