@@ -47,15 +47,15 @@ def read_cells(paths):
 
 # Netlist
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, module="marb"):
         self.instances = {}
         self.driver = {}
         self.alias = {}
         self.ports = {}
         text = open(path).read()
-        match = re.search(r"\bmodule\s+marb\b(.*?)\bendmodule", text, re.S)
+        match = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule" % module, text, re.S)
         if not match:
-            raise ValueError("no module marb in %s" % path)
+            raise ValueError("no module %s in %s" % (module, path))
         for statement in match.group(1).split(";"):
             statement = statement.strip()
             if not statement:
