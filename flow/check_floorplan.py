@@ -505,6 +505,19 @@ def check_eco_changes(report, design, base):
                 f"limit {ECO_CHANGE_LIMIT:g}% ({len(resized)} resized in place, {len(removed)} removed)")
 
 
+def check_metal_only(report, design, base):
+    """A metal-only revision: every pin and every cell, fill too, as in its start."""
+    pins = [name for name, pin in design["pins"].items() if base["pins"].get(name) != pin]
+    pins += [name for name in base["pins"] if name not in design["pins"]]
+    report.item("metal/pins", not pins, f"{len(pins)} pins differ from the start"
+                + (f" (first {sorted(pins)[0]})" if pins else ""))
+    before, after = base["components"], design["components"]
+    differ = [name for name in set(before) | set(after) if before.get(name) != after.get(name)]
+    report.item("metal/cells", bool(after) and not differ,
+                f"{len(differ)} of {len(before)} cells added, removed, moved or resized"
+                + (f" (first {sorted(differ)[0]})" if differ else ""))
+
+
 def check_eco_chains(report, design, base, cells):
     after, broken = trace_chains(design, cells)
     before, _ = trace_chains(base, cells)
@@ -546,12 +559,12 @@ def propose_outline(netlist, cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("stage", choices=("floorplan", "placed", "outline", "eco"),
+    parser.add_argument("stage", choices=("floorplan", "placed", "outline", "eco", "metal"),
                         help="floorplan: utilization held to 52%%; placed: scan chains too; outline: sizes the L for a netlist; "
-                             "eco: the ECO's DEF against the base's (--base)")
+                             "eco: the ECO's DEF against the base's (--base); metal: a metal-only revision against its start (--base)")
     parser.add_argument("file", help="the DEF, or for outline the synthesized netlist")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"))
-    parser.add_argument("--base", help="for eco: the base's routed DEF")
+    parser.add_argument("--base", help="for eco and metal: the routed DEF that the change starts from")
     parser.add_argument("--only", default="", help="comma-separated checks: utilization, outline, notch, macros, keepouts, pins, layers, thresholds, scan, eco")
     args = parser.parse_args()
     cells = read_lef(CELL_LEFS + [MACRO_LEF])
@@ -578,6 +591,13 @@ def main():
         if report.wants("eco"):
             check_eco_pins(report, design, base)
             check_eco_changes(report, design, base)
+            check_eco_chains(report, design, base, cells)
+    elif args.stage == "metal":
+        if not args.base:
+            parser.error("metal needs --base")
+        base = read_def(args.base)
+        if report.wants("eco"):
+            check_metal_only(report, design, base)
             check_eco_chains(report, design, base, cells)
     elif report.wants("pins"):
         check_pins(report, design)
