@@ -19,6 +19,9 @@ CHECK_DEF ?= $(CHECK_DEF_DIR)/$(CHECK_STAGE).def
 
 CHECK_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OWN_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/fakeregfile_128x64.v
+# Standard cells that the RTL itself instantiates, for simulations of the RTL
+RTL_CELLS := tb/cells/AND2x2_ASAP7_75t_R.v tb/cells/BUFx2_ASAP7_75t_R.v \
+	tb/cells/TIEHIx1_ASAP7_75t_R.v tb/cells/TIELOx1_ASAP7_75t_R.v
 
 .PHONY: checks check-scan check-scan-bad check-xprop check-slvt check-random-start
 
@@ -92,7 +95,7 @@ XPROP := $(CHECKS_BUILD)/xprop
 check-xprop: $(CELL_MODELS)
 	$(call need,$(CHECK_NETLIST),check-xprop)
 	@rm -rf $(XPROP) && mkdir -p $(XPROP)
-	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(CHECK_RTL) $(OWN_CELLS) \
+	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(CHECK_RTL) $(OWN_CELLS) $(RTL_CELLS) \
 		tests/xprop_tb.sv --top xprop_tb > $(XPROP)/rtl.log 2>&1
 	$(PYTHON) flow/checks/physical_stubs.py $(CHECK_NETLIST) $(XPROP)/physical.v
 	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(CHECK_NETLIST) $(CELL_MODELS) \

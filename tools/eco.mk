@@ -49,24 +49,36 @@ $(ECO_GDS): $(ECO_ODB)
 # margin at 588 ps, and the pins and changed cells against the base
 eco-checks: eco-skew eco-ports eco-floorplan eco-floorplan-bad
 
-eco-skew: $(ECO_ODB)
-	@mkdir -p $(ECO_CHECKS)
+# Core skew of a revision in both modes at both corners. $(1) is the
+# database, $(2) the folder of the logs.
+define skew_checks
+	@mkdir -p $(2)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
 		sdc=constraints/marb_$$mode.sdc; [ $$mode = func ] && sdc=constraints/marb_func_eco.sdc; \
-		log=$(ECO_CHECKS)/skew_$${mode}_$$corner.log; \
-		MARB_LIBS="$$libs" MARB_ODB=$(ECO_ODB) MARB_SDC=$$sdc \
+		log=$(2)/skew_$${mode}_$$corner.log; \
+		MARB_LIBS="$$libs" MARB_ODB=$(1) MARB_SDC=$$sdc \
 			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 			$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_skew.tcl > $$log 2>&1 || status=1; \
 		grep -h "clock pins\|clock skew" $$log || { echo "FAIL clock skew $$mode $$corner: no result, see $$log"; status=1; }; \
 	done; done; exit $$status
+endef
+
+# The downstream margin at 588 ps of a revision. $(1) is the database, $(2)
+# the folder of the log.
+define downstream_check
+	@mkdir -p $(2)
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(1) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(2)/eco_ports.log 2>&1; \
+		status=$$?; grep -h "downstream" $(2)/eco_ports.log || { echo "FAIL downstream margin: no result"; status=1; }; \
+		exit $$status
+endef
+
+eco-skew: $(ECO_ODB)
+	$(call skew_checks,$(ECO_ODB),$(ECO_CHECKS))
 
 eco-ports: $(ECO_ODB)
-	@mkdir -p $(ECO_CHECKS)
-	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(ECO_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(ECO_CHECKS)/eco_ports.log 2>&1; \
-		status=$$?; grep -h "downstream" $(ECO_CHECKS)/eco_ports.log || { echo "FAIL downstream margin: no result"; status=1; }; \
-		exit $$status
+	$(call downstream_check,$(ECO_ODB),$(ECO_CHECKS))
 
 eco-floorplan: $(ECO_DEF) $(BASE_DEF)
 	$(PYTHON) flow/check_floorplan.py eco $(ECO_DEF) --base $(BASE_DEF)
@@ -87,21 +99,28 @@ eco-floorplan-bad: tests/cases/bad_eco.def
 tests/cases/bad_eco.def tests/cases/bad_eco_base.def: tests/cases/bad_eco.py
 	$(PYTHON) $<
 
-# Equivalence of the ECO's netlist with the unchanged RTL, as for the base
+# Equivalence of a revision's netlist with its RTL, as for the base. $(1) is
+# the netlist, $(2) the RTL files, $(3) the synthesis folder whose stages
+# guide the proof, $(4) the real folder of the proof.
+define equivalence_proof
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	$(GATESYN) ref --top marb $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		-o $(4)/in/ref.v --findings $(4)/findings.txt $(2) > $(4)/ref.log 2>&1
+	$(PYTHON) tools/eq_netlist.py $(1) $(4)/in/net.v scan_out
+	cp -r $(3)/stages $(4)/in/stages
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(4)/job.yaml
+	cd $(4) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	@grep -o "Verdict: [A-Z]*" $(4)/run.log
+endef
+
+# The ECO's netlist against the unchanged RTL
 ECO_EQ_DIR = $(shell realpath -m build)/eco/eqcheck
 
 eqcheck-eco: $(ECO_BUILD)/eqcheck/equivalent
 
 $(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
-	rm -rf $(ECO_EQ_DIR)
-	mkdir -p $(ECO_EQ_DIR)/in
-	$(GATESYN) ref --top marb $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		-o $(ECO_EQ_DIR)/in/ref.v --findings $(ECO_EQ_DIR)/findings.txt $(RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1
-	$(PYTHON) tools/eq_netlist.py $(ECO_NETLIST) $(ECO_EQ_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
-	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(ECO_EQ_DIR)/job.yaml
-	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
-	@grep -o "Verdict: [A-Z]*" $(ECO_EQ_DIR)/run.log
+	$(call equivalence_proof,$(ECO_NETLIST),$(RTL_FILES),$(SYNTH_DIR),$(ECO_EQ_DIR))
 	touch $@
 
 # Sign-off of the ECO: the ECO on the routed base, its own checks and the

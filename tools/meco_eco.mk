@@ -1,0 +1,137 @@
+# The metal-only ECO of marb_eco that gives marb_meco, included by the
+# Makefile after tools/eco.mk and tools/meco.mk. gatesyn synthesizes the
+# patched RTL and then the patch alone onto the spares' masters,
+# eco/meco_patch.py finds the patch and maps it onto the nearest spares,
+# laypnr runs eco/marb_meco.tcl on marb_eco's routed database, and eqcheck
+# proves the result against the patched RTL.
+
+MECO_SYNTH := $(MECO_BUILD)/synth
+MECO_PATCH := $(MECO_BUILD)/patch
+MECO_WORK := $(CURDIR)/$(MECO_BUILD)/orfs
+MECO_RESULTS := $(MECO_WORK)/results/asap7/marb/meco
+MECO_ODB := $(MECO_RESULTS)/6_final.odb
+MECO_DEF := $(MECO_RESULTS)/6_final.def
+MECO_NETLIST := $(MECO_RESULTS)/6_final.v
+MECO_GDS := $(MECO_RESULTS)/6_final.gds
+MECO_CHECKS := $(MECO_BUILD)/checks
+MECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design_meco.json'))['files']))")
+MECO_MODELS = $(CELL_MODELS) tb/cells/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+
+MECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(MECO_WORK) \
+	FLOW_VARIANT=meco \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: meco meco-synth meco-patch
+
+meco: $(MECO_GDS)
+meco-synth: $(MECO_SYNTH)/marb.v
+meco-patch: $(MECO_PATCH)/commands.txt
+
+# The patched RTL, synthesized as the base is
+$(MECO_SYNTH)/marb.v: $(MECO_SRC)/applied tools/synth.tcl constraints/marb_func.sdc design_meco.json
+	@mkdir -p $(MECO_SYNTH)
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(MECO_SYNTH) constraints/marb_func.sdc \
+		$(MECO_RTL_FILES) > $(MECO_SYNTH)/synth.log 2>&1 || (tail -30 $(MECO_SYNTH)/synth.log; exit 1)
+
+# The logic that differs from marb_eco's routed netlist at the cut points
+# and registers, as a module of its own
+$(MECO_PATCH)/patch.v $(MECO_PATCH)/bindings.json: $(ECO_NETLIST) $(MECO_SYNTH)/marb.v eco/meco_patch.py $(CELL_MODELS)
+	@mkdir -p $(MECO_PATCH)
+	$(PYTHON) eco/meco_patch.py difference --models $(MECO_MODELS) --base $(ECO_NETLIST) \
+		--patched $(MECO_SYNTH)/marb.v --out $(MECO_PATCH)
+
+# Each group of the patch on the spares' masters alone
+$(MECO_PATCH)/mapped: $(MECO_PATCH)/patch.v tools/meco_patch_synth.tcl constraints/meco_patch.sdc $(ECO_DEF)
+	@rm -rf $@ && mkdir -p $@
+	masters=$$($(PYTHON) eco/meco_patch.py masters --def $(ECO_DEF)) || exit 1; \
+	for group in $$(cat $(MECO_PATCH)/groups.txt); do \
+		TMPDIR=/tmp $(GATESYN) tools/meco_patch_synth.tcl $@/mapped_$$group.v $< marb_meco_patch_$$group \
+			constraints/meco_patch.sdc $$masters > $@/synth_$$group.log 2>&1 \
+			|| { tail -30 $@/synth_$$group.log; exit 1; }; \
+		grep -h "FLOW-040" $@/synth_$$group.log; \
+	done
+
+# Each patch cell on the nearest free spare of its master
+$(MECO_PATCH)/commands.txt: $(MECO_PATCH)/mapped $(MECO_PATCH)/bindings.json $(ECO_DEF) eco/meco_patch.py
+	$(PYTHON) eco/meco_patch.py map --models $(MECO_MODELS) --mapped $(MECO_PATCH)/mapped \
+		--bindings $(MECO_PATCH)/bindings.json --def $(ECO_DEF) \
+		--commands $@.tmp --record $(MECO_PATCH)/spares_used.csv
+	mv $@.tmp $@
+
+# The ECO on marb_eco's routed database, which is only read
+$(MECO_ODB): $(ECO_ODB) $(MECO_PATCH)/commands.txt eco/marb_meco.tcl constraints/marb_func_eco.sdc
+	@mkdir -p $(MECO_RESULTS)
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' \
+		MARB_BASE_ODB=$(ECO_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		MARB_PATCH_COMMANDS=$(MECO_PATCH)/commands.txt \
+		MARB_ECO_ODB=$(MECO_ODB).tmp MARB_ECO_DEF=$(MECO_DEF) MARB_ECO_VERILOG=$(MECO_NETLIST) \
+		MARB_DRC_REPORT=$(MECO_BUILD)/route_drc.rpt \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit eco/marb_meco.tcl > $(MECO_BUILD)/meco.log 2>&1 \
+		|| (grep "^meco:\|ERROR" $(MECO_BUILD)/meco.log; tail -5 $(MECO_BUILD)/meco.log; exit 1)
+	@grep "^meco:" $(MECO_BUILD)/meco.log
+	mv $(MECO_ODB).tmp $@
+
+$(MECO_DEF) $(MECO_NETLIST): $(MECO_ODB)
+
+# The GDS, merged as the base's and the ECO's
+$(MECO_GDS): $(MECO_ODB)
+	@mkdir -p $(MECO_WORK)/logs/asap7/marb/meco $(MECO_WORK)/reports/asap7/marb/meco
+	$(MECO_ORFS) do-gds > $(MECO_BUILD)/gds.log 2>&1 || (tail -20 $(MECO_BUILD)/gds.log; exit 1)
+
+# Own checks of marb_meco
+# Skew in both modes at both corners, the downstream margin at 588 ps, every
+# pin and cell as in marb_eco, scan shift through every chain with the used
+# spare flops in place, unknown control outputs after reset, and the proof
+# against the patched RTL.
+.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan meco-xprop eqcheck-meco signoff-meco
+MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan meco-xprop eqcheck-meco
+
+meco-checks: $(MECO_OWN_CHECKS)
+
+meco-skew: $(MECO_ODB)
+	$(call skew_checks,$(MECO_ODB),$(MECO_CHECKS))
+
+meco-ports: $(MECO_ODB)
+	$(call downstream_check,$(MECO_ODB),$(MECO_CHECKS))
+
+meco-floorplan: $(MECO_DEF) $(ECO_DEF)
+	$(PYTHON) flow/check_floorplan.py metal $(MECO_DEF) --base $(ECO_DEF)
+
+# The metal-only check must fail on a revision that moves cells and pins.
+meco-floorplan-bad: tests/cases/bad_eco.def
+	@mkdir -p $(MECO_CHECKS)
+	@if $(PYTHON) flow/check_floorplan.py metal tests/cases/bad_eco.def --base tests/cases/bad_eco_base.def \
+		> $(MECO_CHECKS)/bad_metal.log; then \
+		cat $(MECO_CHECKS)/bad_metal.log; echo "the metal-only check passed moved cells"; exit 1; fi
+	@grep -q "FAIL metal/cells" $(MECO_CHECKS)/bad_metal.log && grep -q "FAIL metal/pins" $(MECO_CHECKS)/bad_metal.log \
+		|| (cat $(MECO_CHECKS)/bad_metal.log; echo "the metal-only check missed a fault"; exit 1)
+	@echo "the metal-only check fails on moved cells and pins, as it should"
+
+meco-scan: $(MECO_NETLIST)
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(MECO_NETLIST) CHECKS_BUILD=$(MECO_CHECKS)
+
+meco-xprop: $(MECO_NETLIST) $(MECO_SRC)/applied
+	$(MAKE) --no-print-directory check-xprop CHECK_NETLIST=$(MECO_NETLIST) CHECKS_BUILD=$(MECO_CHECKS) \
+		CHECK_RTL="$(MECO_RTL_FILES)"
+
+MECO_EQ_DIR = $(shell realpath -m build)/meco/eqcheck
+
+eqcheck-meco: $(MECO_BUILD)/eqcheck/equivalent
+
+$(MECO_BUILD)/eqcheck/equivalent: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied tools/eqcheck_job.yaml tools/eq_netlist.py
+	$(call equivalence_proof,$(MECO_NETLIST),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_DIR))
+	touch $@
+
+# Sign-off of marb_meco: the ECO, its own checks and the proof, then every
+# group of signoff. A check that fails does not stop the others, and the
+# target fails at the end.
+signoff-meco:
+	$(MAKE) meco
+	@status=0; for check in $(MECO_OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/marb_meco.toml $(SIGNOFF_CORES) --record || status=1; \
+	exit $$status
