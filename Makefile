@@ -9,6 +9,8 @@ include tools/checks.mk
 include tools/eco.mk
 include tests/queue_states.mk
 include tools/handoff.mk
+-include tools/meco.mk
+-include tools/meco_eco.mk
 
 # Continuous integration: the sign-off command's lock, design, bench,
 # coverage and mutant checks, then the flow through placement with its own
@@ -19,24 +21,26 @@ ci:
 ci-signoff:
 	$(SIGNOFF) run signoff/marb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# Sign-off of both levels: the flow from an empty build folder to GDS, then
-# marb with the project's own checks and every group of signoff, then the ECO
-# on the routed base with its own checks and every group of signoff for
-# marb_eco. A check that fails does not stop the others, and the target
-# fails at the end. Each level's figures are recorded in runs/signoff.csv.
-# make release then runs both levels again under the release bars, under
-# which an open item fails and every figure must match the record.
-.PHONY: signoff-marb release release-marb release-marb_eco
+# Sign-off of every level: the flow from an empty build folder to GDS and
+# the top-level ECO on it, then marb with the project's own checks and every
+# group of signoff, marb_eco likewise, and marb_meco, the metal-only ECO of
+# marb_eco, likewise. A check that fails does not stop the others, and the
+# target fails at the end. Each level's figures are recorded in
+# runs/signoff.csv. make release then runs every level again under the
+# release bars, under which an open item fails and every figure must match
+# the record; a failing make signoff stops it.
+.PHONY: signoff-marb release release-marb release-marb_eco release-marb_meco
 OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-eco-flops check-final-floorplan
-# The two levels' sign-off runs may go side by side (SIGNOFF_JOBS=-j2), each
-# on a share of the cores, since the ECO needs only marb's routed database.
+# The levels' sign-off runs may go side by side (SIGNOFF_JOBS=-j2), each on a
+# share of the cores, once the base and the ECO are built.
 SIGNOFF_JOBS ?= -j1
 SIGNOFF_CORES ?= -j 8
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(MECO_BUILD)
 	$(MAKE) flow-all
-	$(MAKE) -k $(SIGNOFF_JOBS) signoff-marb signoff-eco
+	$(MAKE) eco
+	$(MAKE) -k $(SIGNOFF_JOBS) signoff-marb signoff-eco signoff-meco
 
 signoff-marb:
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -46,14 +50,17 @@ signoff-marb:
 	exit $$status
 
 release:
-	-$(MAKE) signoff
-	$(MAKE) -k $(SIGNOFF_JOBS) release-marb release-marb_eco
+	$(MAKE) signoff
+	$(MAKE) -k $(SIGNOFF_JOBS) release-marb release-marb_eco release-marb_meco
 
 release-marb:
 	$(SIGNOFF) run signoff/marb.toml $(SIGNOFF_CORES) --release --out build/signoff/release/marb
 
 release-marb_eco:
 	$(SIGNOFF) run signoff/marb_eco.toml $(SIGNOFF_CORES) --release --out build/signoff/release/marb_eco
+
+release-marb_meco:
+	$(SIGNOFF) run signoff/marb_meco.toml $(SIGNOFF_CORES) --release --out build/signoff/release/marb_meco
 
 # Timing and electrical rules alone, between layouts
 signoff-quick:
