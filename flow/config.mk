@@ -41,12 +41,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Scan chains are stitched right after global placement, by location, and
-# stitched again along the clock leaves once the tree stands.
+# Spare cells are made right after global placement, and the scan chains
+# are then stitched by location and stitched again along the clock leaves
+# once the tree stands.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MARB_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MARB_ROOT)/flow/spares.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree

@@ -213,11 +213,15 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 set spare_y [expr {$band_bottom - 2 * $row_height}]
 set spare_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-# Register clock pins south of the band, nearest first for each spare
+# Register clock pins south of the band, nearest first for each spare. Spare
+# flops stay on their leaves, so that the ECO's leaves keep their room.
 set edge_sinks {}
 foreach leaf $leaves {
     foreach iterm [[lindex $leaf 0] getITerms] {
         if {[$iterm getIoType] ne "INPUT" || ![register_pin $iterm]} {
+            continue
+        }
+        if {[string match spare_* [[$iterm getInst] getName]]} {
             continue
         }
         lassign [location [$iterm getInst]] sink_x sink_y
