@@ -60,7 +60,7 @@ stamp = $(STAMP_DIR)/$(1).sum
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call content_stamp,global-place,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,global-place,flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/scan_restitch.tcl))
 $(eval $(call content_stamp,route-repair,flow/route_repair.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
@@ -309,3 +309,32 @@ check-eco-flops-bad: $(FINAL_ODB)
 # Utilization over the L, and the floorplan and scan rules, on the final DEF
 check-final-floorplan: $(FINAL_DEF)
 	$(PYTHON) flow/check_floorplan.py placed $(FINAL_DEF)
+
+# Spare cells of the final layout against the record of those made after
+# global placement: all there, free and tied, the flops on scan chains and
+# on ungated clk leaves that are not the ECO's spare leaves. The bad run
+# takes a spare out and moves one spare flop behind a clock gate and one
+# onto a spare leaf, and must fail on all three.
+.PHONY: check-spares check-spares-bad
+SPARE_RECORD := $(ORFS_RESULTS)/3_3_spares.txt
+SPARES_BAD := $(CHECK_DIR)/spares_bad
+
+check-spares: $(FINAL_DEF)
+	@test -f $(SPARE_RECORD) || (echo "check-spares: $(SPARE_RECORD) is missing"; echo "check-spares: FAIL"; exit 1)
+	$(PYTHON) flow/checks/spares.py --def $(FINAL_DEF) --record $(SPARE_RECORD)
+
+check-spares-bad: $(FINAL_DEF)
+	@test -f $(SPARE_RECORD) || (echo "check-spares-bad: $(SPARE_RECORD) is missing"; echo "check-spares-bad: FAIL"; exit 1)
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	$(PYTHON) tests/cases/spares_bad.py $(FINAL_DEF) $(SPARE_RECORD) $(SPARES_BAD)/marb.def
+	@if $(PYTHON) flow/checks/spares.py --def $(SPARES_BAD)/marb.def --record $(SPARE_RECORD) \
+		> $(SPARES_BAD)/check.log 2>&1; then \
+		cat $(SPARES_BAD)/check.log; echo "check-spares-bad: the spare check passed a bad layout"; \
+		echo "check-spares-bad: FAIL"; exit 1; fi
+	@grep "FAIL" $(SPARES_BAD)/check.log
+	@grep -q "FAIL spares/survive: .* missing" $(SPARES_BAD)/check.log \
+		&& grep -q "FAIL spares/clock: .*gated: " $(SPARES_BAD)/check.log \
+		&& grep -q "FAIL spares/clock: .*ECO spare leaf: " $(SPARES_BAD)/check.log \
+		|| (echo "check-spares-bad: the spare check missed a fault of the bad layout"; echo "check-spares-bad: FAIL"; exit 1)
+	@echo "check-spares-bad: the spare check fails on a lost spare and on spare flops on a gated and a spare leaf, as it should"
+	@echo "check-spares-bad: PASS"
