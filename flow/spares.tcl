@@ -146,16 +146,23 @@ proc make_spares {name column x y row_width} {
     set bottom [snap [expr {$y - $height / 2}] $::row_height $::row_origin]
 
     # Ties
+    # A tie-high cell drives a net of its own with no load, since the
+    # project's simulations stub out every cell that the netlist shows
+    # without connections, and that would hide the tie cell's model.
     set lows {}
+    set ties {}
     set created {}
     foreach cell $cells {
         lassign $cell inst_name kind master
         set inst [odb::dbInst_create $block $master $inst_name]
         lappend created $inst
-        if {$kind eq "tielo"} {
+        if {$kind in {tielo tiehi}} {
             set net [odb::dbNet_create $block ${inst_name}_net]
-            [$inst findITerm L] connect $net
-            lappend lows $net
+            [$inst findITerm [expr {$kind eq "tielo" ? "L" : "H"}]] connect $net
+            lappend ties $net
+            if {$kind eq "tielo"} {
+                lappend lows $net
+            }
         }
     }
 
@@ -212,7 +219,7 @@ proc make_spares {name column x y row_width} {
             $inst setDoNotTouch 1
         }
     }
-    foreach net $lows {
+    foreach net $ties {
         $net setDoNotTouch 1
     }
     return $created
