@@ -244,7 +244,19 @@ def check_flops(report, layout, record, chains):
                 [f"{name} off every chain" for name in off_chain] + [f"{name} without scan enable" for name in no_enable])
 
 
-def check_places(report, layout, record, blockages):
+def check_unmoved(report, layout, record, base):
+    """For a revision of the base: every spare where and as the base has it."""
+    moved = []
+    for name in sorted(record):
+        now, before = layout.design["components"].get(name), base["components"].get(name)
+        if now is None or before is None:
+            continue
+        if any(now.get(key) != before.get(key) for key in ("master", "x", "y", "orient")):
+            moved.append(name)
+    report.item("spares/unmoved", not moved, f"{len(moved)} spares moved, resized or turned since the base", moved)
+
+
+def check_places(report, layout, record, blockages, revision):
     components = layout.design["components"]
     gaps = [(name, floorplan.pin_edge_box(c, layout.cells)) for name, c in components.items()
             if c["master"] == floorplan.MACRO and c["status"] != "UNPLACED"]
@@ -266,8 +278,10 @@ def check_places(report, layout, record, blockages):
             wrong.append(f"{name} in a pin-access gap")
         elif any(floorplan.overlaps(cell, blocked) for kind, blocked in blockages):
             wrong.append(f"{name} in a placement blockage")
+    # A revision may have lifted the ECO's band, and is held to the base's
+    # places instead.
     soft = [blocked for kind, blocked in blockages if kind == "soft"]
-    report.item("spares/places", not wrong and bool(soft),
+    report.item("spares/places", not wrong and (revision or bool(soft)),
                 f"{len(wrong)} spares in the notch, on a macro, in a pin-access gap or in a blockage, "
                 f"{len(soft)} soft blockage (the ECO's band) read", wrong)
 
@@ -277,6 +291,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout, normally the final DEF")
     parser.add_argument("--record", required=True, help="the spares as made after global placement")
     parser.add_argument("--plan", default=PLAN)
+    parser.add_argument("--base", help="for a revision of the base: the base's DEF, whose spares must stay put")
     args = parser.parse_args()
     report = Report()
     try:
@@ -285,6 +300,7 @@ def main():
         cells = floorplan.read_lef(floorplan.CELL_LEFS + [floorplan.MACRO_LEF])
         design = floorplan.read_def(args.def_file)
         blockages = read_blockages(args.def_file)
+        base = floorplan.read_def(args.base) if args.base else None
     except (OSError, ValueError, AttributeError) as error:
         print(f"check-spares: {error}")
         print("check-spares: FAIL")
@@ -305,7 +321,9 @@ def main():
     check_survival(report, layout, plan, record)
     check_ties(report, layout, record)
     check_flops(report, layout, record, chains)
-    check_places(report, layout, record, blockages)
+    check_places(report, layout, record, blockages, base is not None)
+    if base is not None:
+        check_unmoved(report, layout, record, base)
     if broken:
         report.item("spares/chains", False, "scan chains broken", broken)
     print(f"check-spares: {'FAIL' if report.failed else 'PASS'}")
