@@ -22,7 +22,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS)
 
 .PHONY: eco eco-checks eqcheck-eco signoff-eco eco-skew eco-ports \
-	eco-floorplan eco-floorplan-bad
+	eco-floorplan eco-floorplan-bad eco-spares
 
 eco: $(ECO_GDS)
 
@@ -47,7 +47,7 @@ $(ECO_GDS): $(ECO_ODB)
 
 # The ECO's own checks: skew in both modes at both corners, the downstream
 # margin at 588 ps, and the pins and changed cells against the base
-eco-checks: eco-skew eco-ports eco-floorplan eco-floorplan-bad
+eco-checks: eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares
 
 eco-skew: $(ECO_ODB)
 	@mkdir -p $(ECO_CHECKS)
@@ -70,6 +70,12 @@ eco-ports: $(ECO_ODB)
 
 eco-floorplan: $(ECO_DEF) $(BASE_DEF)
 	$(PYTHON) flow/check_floorplan.py eco $(ECO_DEF) --base $(BASE_DEF)
+
+# The base's spares, still free and tied in the ECO, and where and as the
+# base has them
+eco-spares: $(ECO_DEF) $(BASE_DEF)
+	@test -f $(SPARE_RECORD) || (echo "eco-spares: $(SPARE_RECORD) is missing"; echo "eco-spares: FAIL"; exit 1)
+	$(PYTHON) flow/checks/spares.py --def $(ECO_DEF) --record $(SPARE_RECORD) --base $(BASE_DEF)
 
 # The check must fail on an ECO that leaves a cam3 pin on the west edge,
 # moves a dn pin and moves more than 5% of the cells.
