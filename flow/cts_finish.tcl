@@ -153,57 +153,9 @@ if {$band_bottom >= $core_top} {
 
 # Flops that the ECO moves: those behind the cam2 and cam3 ports, through
 # buffers and inverters
-proc single_input {inst} {
-    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-set eco_flops {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^cam[23]_} [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT"} {
-        set frontier [list $net]
-        while {[llength $frontier] > 0} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[$iterm getIoType] ne "INPUT"} {
-                        continue
-                    }
-                    if {[[$inst getMaster] isSequential]} {
-                        lappend eco_flops [$inst getName]
-                    } elseif {[single_input $inst]} {
-                        lappend next [[$inst findITerm Y] getNet]
-                    }
-                }
-            }
-            set frontier $next
-        }
-    } else {
-        while {$net ne "NULL"} {
-            set inst ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] eq "OUTPUT"} {
-                    set inst [$iterm getInst]
-                }
-            }
-            if {$inst eq ""} {
-                break
-            }
-            if {[[$inst getMaster] isSequential]} {
-                lappend eco_flops [$inst getName]
-                break
-            }
-            if {![single_input $inst]} {
-                break
-            }
-            set net [[$inst findITerm A] getNet]
-        }
-    }
-}
-set eco_flops [lsort -unique $eco_flops]
+source [file join [file dirname [info script]] port_flops.tcl]
+set found [port_flops {^cam[23]_}]
+set eco_flops [lsort -unique [concat [dict get $found capture] [dict get $found launch]]]
 
 set spare_room 40
 set spare_sinks 12

@@ -14,58 +14,16 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 set limit $::env(MARB_MIN_SLACK)
-set block [ord::get_db_block]
 
-# The boundary flops as the ECO finds them: an input is followed through
-# buffers and inverters to the flops it feeds, an output back through them
-# to the flop that drives it.
-proc passes_through {inst} {
-    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-set capture {}
-set launch {}
-set ports 0
-foreach bterm [$block getBTerms] {
-    if {![regexp {^cam[23]_} [$bterm getName]]} continue
-    incr ports
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-        set frontier [list $net]
-        while {[llength $frontier] > 0} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm getIoType] ne "INPUT"} continue
-                    set inst [$iterm getInst]
-                    if {[[$inst getMaster] isSequential]} {
-                        dict set capture [$inst getName] 1
-                    } elseif {[passes_through $inst]} {
-                        lappend next [[$inst findITerm Y] getNet]
-                    }
-                }
-            }
-            set frontier $next
-        }
-    } else {
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
-            }
-            if {$driver eq ""} break
-            if {[[$driver getMaster] isSequential]} {
-                dict set launch [$driver getName] 1
-                break
-            }
-            if {![passes_through $driver]} break
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-}
+# The boundary flops as the ECO finds them
+source [file join [file dirname [info script]] port_flops.tcl]
+set found [port_flops {^cam[23]_}]
+set capture [dict get $found capture]
+set launch [dict get $found launch]
+set ports [dict get $found ports]
 puts [format "port flops: %d capture flops and %d launch flops of %d cam2 and cam3 ports" \
-    [dict size $capture] [dict size $launch] $ports]
-if {$ports == 0 || [dict size $capture] == 0 || [dict size $launch] == 0} {
+    [llength $capture] [llength $launch] $ports]
+if {$ports == 0 || [llength $capture] == 0 || [llength $launch] == 0} {
     puts "FAIL port flops: no cam2 or cam3 ports, or no capture or launch flops found"
     exit 1
 }
@@ -93,8 +51,8 @@ proc data_pins {cells} {
 set register_clocks [all_registers -clock_pins]
 set status 0
 foreach {side from to} [list \
-        "paths leaving the capture flops" [clock_pins [dict keys $capture]] $register_clocks \
-        "paths arriving at the launch flops" $register_clocks [data_pins [dict keys $launch]]] {
+        "paths leaving the capture flops" [clock_pins $capture] $register_clocks \
+        "paths arriving at the launch flops" $register_clocks [data_pins $launch]] {
     if {$side eq "paths leaving the capture flops"} {
         set paths [find_timing_paths -from $from -path_delay max -group_path_count 1000000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint]
