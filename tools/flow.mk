@@ -61,7 +61,7 @@ stamp = $(STAMP_DIR)/$(1).sum
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,global-place,flow/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/scan_restitch.tcl))
+$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/port_flops.tcl flow/scan_restitch.tcl))
 $(eval $(call content_stamp,route-repair,flow/route_repair.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 $(eval $(call content_stamp,def,flow/write_def.tcl))
