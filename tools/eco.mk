@@ -68,6 +68,11 @@ eco-ports: $(ECO_ODB)
 		status=$$?; grep -h "downstream" $(ECO_CHECKS)/eco_ports.log || { echo "FAIL downstream margin: no result"; status=1; }; \
 		exit $$status
 
+# Buffers, inverters and delay cells that drive no load, as for the base
+.PHONY: eco-unloaded
+eco-unloaded: $(ECO_DEF)
+	$(PYTHON) flow/checks/unloaded_buffers.py $(ECO_DEF)
+
 eco-floorplan: $(ECO_DEF) $(BASE_DEF)
 	$(PYTHON) flow/check_floorplan.py eco $(ECO_DEF) --base $(BASE_DEF)
 

@@ -309,3 +309,22 @@ check-eco-flops-bad: $(FINAL_ODB)
 # Utilization over the L, and the floorplan and scan rules, on the final DEF
 check-final-floorplan: $(FINAL_DEF)
 	$(PYTHON) flow/check_floorplan.py placed $(FINAL_DEF)
+
+# Buffers, inverters and delay cells that drive no load in the final layout.
+# The bad run reads a DEF with one such buffer and one such inverter, and
+# must fail on exactly those two.
+.PHONY: check-unloaded check-unloaded-bad
+check-unloaded: $(FINAL_DEF)
+	$(PYTHON) flow/checks/unloaded_buffers.py $(FINAL_DEF)
+
+check-unloaded-bad: tests/cases/bad_unloaded.def
+	@mkdir -p $(CHECK_DIR)
+	@if $(PYTHON) flow/checks/unloaded_buffers.py $< > $(CHECK_DIR)/bad_unloaded.log; then \
+		cat $(CHECK_DIR)/bad_unloaded.log; echo "the unloaded buffer check passed cells that drive nothing"; exit 1; fi
+	@grep -q "buffer_unloaded" $(CHECK_DIR)/bad_unloaded.log && grep -q "inverter_open" $(CHECK_DIR)/bad_unloaded.log \
+		&& ! grep -q "buffer_loaded\|delay_to_port" $(CHECK_DIR)/bad_unloaded.log \
+		|| (cat $(CHECK_DIR)/bad_unloaded.log; echo "the unloaded buffer check named the wrong cells"; exit 1)
+	@echo "the unloaded buffer check fails on a buffer and an inverter that drive nothing, as it should"
+
+tests/cases/bad_unloaded.def: tests/cases/bad_unloaded.py
+	$(PYTHON) $<
