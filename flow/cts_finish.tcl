@@ -179,6 +179,20 @@ foreach leaf $leaves {
     }
 }
 
+# A spare takes at most half of the register pins of any one leaf. Taking
+# the nearest pins alone emptied a leaf next to the band and left others
+# with 4 of their 52 sinks.
+set allowance [dict create]
+foreach leaf $leaves {
+    set registers 0
+    foreach iterm [[lindex $leaf 0] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [register_pin $iterm]} {
+            incr registers
+        }
+    }
+    dict set allowance [[lindex $leaf 0] getName] [expr {$registers / 2}]
+}
+
 set spares {}
 for {set index 0} {$index < $spare_count} {incr index} {
     set x [expr {$core_left + ($index + 0.5) * $spare_pitch}]
@@ -190,12 +204,25 @@ for {set index 0} {$index < $spare_count} {incr index} {
         lassign $sink iterm sink_x sink_y
         list [expr {abs($sink_x - $x) + abs($sink_y - $spare_y)}] $sink
     }]]
-    foreach entry [lrange $ranked 0 [expr {$spare_sinks - 1}]] {
+    set taken 0
+    foreach entry $ranked {
+        if {$taken == $spare_sinks} {
+            break
+        }
         set sink [lindex $entry 1]
         set iterm [lindex $sink 0]
+        set leaf_name [[$iterm getNet] getName]
+        if {[dict get $allowance $leaf_name] == 0} {
+            continue
+        }
+        dict incr allowance $leaf_name -1
         $iterm disconnect
         $iterm connect $spare_net
         set edge_sinks [lsearch -all -inline -not -exact $edge_sinks $sink]
+        incr taken
+    }
+    if {$taken < $spare_sinks} {
+        error "clock tree: $name found only $taken register clock pins to take over"
     }
     lappend spares $name
 }
@@ -203,6 +230,43 @@ global_connect
 set_dont_touch [get_cells [concat $spares $macro_leaves]]
 puts [format "clock tree: %d spare leaves at %.2f um pitch south of the ECO band, %d register clock pins each, room for %d of the %d flops that the ECO moves" \
     $spare_count $spare_pitch $spare_sinks [expr {$spare_count * $spare_room}] [llength $eco_flops]]
+
+# Every clock buffer keeps sinks
+proc empty_clock_buffers {port} {
+    set empty {}
+    set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[string match ICG* $master]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                    continue
+                }
+                if {![string match BUF* $master]} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+                    lappend empty [$inst getName]
+                } else {
+                    lappend next $output
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $empty
+}
+set empty [concat [empty_clock_buffers clk] [empty_clock_buffers ring_clk]]
+if {[llength $empty] > 0} {
+    error "clock tree: [llength $empty] clock buffers drive no sinks: $empty"
+}
 
 # Scan chains along the leaves
 source [file join [file dirname [info script]] scan_restitch.tcl]
