@@ -80,6 +80,11 @@ eco-skew: $(ECO_ODB)
 eco-ports: $(ECO_ODB)
 	$(call downstream_check,$(ECO_ODB),$(ECO_CHECKS))
 
+# Buffers, inverters and delay cells that drive no load, as for the base
+.PHONY: eco-unloaded
+eco-unloaded: $(ECO_DEF)
+	$(PYTHON) flow/checks/unloaded_buffers.py $(ECO_DEF)
+
 eco-floorplan: $(ECO_DEF) $(BASE_DEF)
 	$(PYTHON) flow/check_floorplan.py eco $(ECO_DEF) --base $(BASE_DEF)
 

@@ -61,7 +61,7 @@ stamp = $(STAMP_DIR)/$(1).sum
 $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,global-place,flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/scan_restitch.tcl))
+$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/port_flops.tcl flow/scan_restitch.tcl))
 $(eval $(call content_stamp,route-repair,flow/route_repair.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 $(eval $(call content_stamp,def,flow/write_def.tcl))
@@ -338,3 +338,22 @@ check-spares-bad: $(FINAL_DEF)
 		|| (echo "check-spares-bad: the spare check missed a fault of the bad layout"; echo "check-spares-bad: FAIL"; exit 1)
 	@echo "check-spares-bad: the spare check fails on a lost spare and on spare flops on a gated and a spare leaf, as it should"
 	@echo "check-spares-bad: PASS"
+
+# Buffers, inverters and delay cells that drive no load in the final layout.
+# The bad run reads a DEF with one such buffer and one such inverter, and
+# must fail on exactly those two.
+.PHONY: check-unloaded check-unloaded-bad
+check-unloaded: $(FINAL_DEF)
+	$(PYTHON) flow/checks/unloaded_buffers.py $(FINAL_DEF)
+
+check-unloaded-bad: tests/cases/bad_unloaded.def
+	@mkdir -p $(CHECK_DIR)
+	@if $(PYTHON) flow/checks/unloaded_buffers.py $< > $(CHECK_DIR)/bad_unloaded.log; then \
+		cat $(CHECK_DIR)/bad_unloaded.log; echo "the unloaded buffer check passed cells that drive nothing"; exit 1; fi
+	@grep -q "buffer_unloaded" $(CHECK_DIR)/bad_unloaded.log && grep -q "inverter_open" $(CHECK_DIR)/bad_unloaded.log \
+		&& ! grep -q "buffer_loaded\|delay_to_port" $(CHECK_DIR)/bad_unloaded.log \
+		|| (cat $(CHECK_DIR)/bad_unloaded.log; echo "the unloaded buffer check named the wrong cells"; exit 1)
+	@echo "the unloaded buffer check fails on a buffer and an inverter that drive nothing, as it should"
+
+tests/cases/bad_unloaded.def: tests/cases/bad_unloaded.py
+	$(PYTHON) $<
