@@ -1,10 +1,9 @@
 """Read-back of a level's GDS: top cell, outline, empty cells and the notch."""
-import re
 import sys
 
 import klayout.db as db
 
-gds_file, properties_file, design = sys.argv[1:4]
+gds_file, design = sys.argv[1:3]
 outline_layer = db.LayerInfo(235, 0)
 
 layout = db.Layout()
@@ -33,28 +32,23 @@ notch = db.Region(box) - outline
 print(f"GDS: outline {polygon.num_points()} corners, bounding box {box.to_dtype(layout.dbu)}, "
       f"notch {notch.area() * layout.dbu ** 2:.1f} um2")
 
-# Layers of the kit, as its layer properties name them
-kit_layers = set()
-with open(properties_file) as properties:
-    for match in re.finditer(r"<source>(\d+)/(\d+)@", properties.read()):
-        kit_layers.add((int(match.group(1)), int(match.group(2))))
-
-# Shapes that reach into the notch, layer by layer
+# Shapes that reach into the notch, layer by layer. The notch belongs to
+# the chip, so a shape there fails on any layer, of the kit or not. A label
+# counts where it stands inside the notch.
+if notch.is_empty():
+    sys.exit("FAIL gds: the outline leaves no notch")
+inner = notch.sized(-1)
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if notch.is_empty():
-        break
     found = db.Region(top.begin_shapes_rec_touching(index, notch.bbox())) & notch
-    if found.is_empty():
-        continue
-    area = found.area() * layout.dbu ** 2
-    if (info.layer, info.datatype) in kit_layers:
-        failures.append(f"{info} covers {area:.1f} um2 of the notch")
-    else:
-        print(f"GDS: {info}, which the kit does not name, covers {area:.1f} um2 of the notch")
+    if not found.is_empty():
+        failures.append(f"{info} covers {found.area() * layout.dbu ** 2:.1f} um2 of the notch")
+    labels = db.Texts(top.begin_shapes_rec_touching(index, notch.bbox())).interacting(inner)
+    if not labels.is_empty():
+        failures.append(f"{info} has {labels.count()} labels in the notch")
 
 for failure in failures:
     print(f"FAIL gds: {failure}")
 if failures:
     sys.exit(1)
-print("PASS gds: one top cell, an outline with a notch, and no layer of the kit in the notch")
+print(f"PASS gds: one top cell, an outline with a notch, and no shape in the notch on any of {len(layout.layer_indexes())} layers")
