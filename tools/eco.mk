@@ -40,10 +40,15 @@ $(ECO_ODB): $(BASE_ODB) eco/marb_eco.tcl constraints/marb_func_eco.sdc
 
 $(ECO_DEF) $(ECO_NETLIST): $(ECO_ODB)
 
-# The GDS, merged from the ECO's DEF as the base flow merges its own
-$(ECO_GDS): $(ECO_ODB)
+# The GDS, merged from the ECO's DEF as the base flow merges its own, and
+# without the placement blockages
+$(ECO_GDS): $(ECO_ODB) flow/remove_blockages.py
 	@mkdir -p $(ECO_WORK)/logs/asap7/marb/eco $(ECO_WORK)/reports/asap7/marb/eco
 	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	$(PYTHON) flow/remove_blockages.py $(ECO_RESULTS)/6_1_merged.gds $(ECO_DEF) \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ > $(ECO_BUILD)/remove_blockages.log 2>&1 \
+		|| (rm -f $@; tail -5 $(ECO_BUILD)/remove_blockages.log; exit 1)
+	@tail -1 $(ECO_BUILD)/remove_blockages.log
 
 # The ECO's own checks: skew in both modes at both corners, the downstream
 # margin at 588 ps, and the pins and changed cells against the base

@@ -154,8 +154,14 @@ $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_2_route.odb $(call stamp,final)
 
 gds: $(ORFS_RESULTS)/6_final.gds
 
-$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
+# The merge carries the DEF's placement blockages on a layer of its own,
+# one of them over the notch, so they are taken out of the final GDS.
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb flow/remove_blockages.py
 	$(ORFS) do-gds
+	$(PYTHON) flow/remove_blockages.py $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.def \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ > $(FLOW_BUILD)/remove_blockages.log 2>&1 \
+		|| (rm -f $@; tail -5 $(FLOW_BUILD)/remove_blockages.log; exit 1)
+	@tail -1 $(FLOW_BUILD)/remove_blockages.log
 
 flow-all: final gds $(DEF_DIR)/4_cts.def $(DEF_DIR)/5_1_grt.def $(DEF_DIR)/5_2_route.def
 
