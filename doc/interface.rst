@@ -215,19 +215,77 @@ Priority and pressure
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each port's priority comes from its table (``PRIO_LO``, ``PRIO_HI``): the
-2-bit entry indexed by its current ``fill`` value. The port is under pressure
-while ``PRESSURE.enable`` is 1 and its fill level is on the danger side of its
-threshold:
+2-bit entry indexed by its current ``fill`` value. While the port is under
+pressure, every queued request of the port, reads and writes, takes the
+urgent priority instead, which is above every table value, and its
+downstream QoS is raised as given above. Pressure applies to all requests of
+the port, including those already queued.
 
-* a display port (index 0 and 1) drains its buffer, so it is under pressure
-  when ``fill <= PRESSURE.threshold``;
-* a camera port (index 2 to 5) fills its buffer, so it is under pressure when
-  ``fill >= PRESSURE.threshold``.
+Whether a port is under pressure is held in a flag of the port. At every
+edge the port compares the fill level that it sampled at the edge before with
+its ``PRESSURE`` settings, and the flag takes the value
 
-Under pressure every queued request of the port, reads and writes, takes the
-urgent priority, which is above every table value, and its downstream QoS is
-raised as given above. Priority and pressure follow ``fill`` at most three cycles late
-and apply to all requests of the port, including those already queued.
+    enable AND (entry OR (flag AND hold))
+
+where ``enable`` is ``PRESSURE.enable`` and entry and hold are the compares
+below, with T the threshold and H the hysteresis (``PRESSURE.threshold`` and
+``PRESSURE.hysteresis``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port kind
+     - Entry
+     - Hold
+   * - display (index 0 and 1), which drains its buffer
+     - ``fill <= T``
+     - ``fill <= min(T + H, 14)``
+   * - camera (index 2 to 5), which fills its buffer
+     - ``fill >= T``
+     - ``fill >= max(T - H, 1)``
+
+A port therefore enters pressure when its fill level reaches the threshold,
+and once there it stays under pressure until the fill level is more than H
+levels back on the safe side. The hold bound stops one level short of the
+end of the range, so pressure always ends once the buffer recovers fully. A
+threshold of 15 on a display port, or of 0 on a camera port, still puts the
+port under pressure at every fill level while ``enable`` is 1. With H = 0
+the hold never reaches past the entry level, and the flag is simply entry
+while enabled.
+
+``PRESSURE.hysteresis`` exists only in ``marb_meco``, the release 1.1
+revision. In ``marb`` and ``marb_eco`` the field reads 0 and ignores writes,
+so they behave as ``marb_meco`` with H = 0.
+
+For example, take dsp0 with threshold 5 and H 2. Its fill levels and the
+flag after each are: 8 off, 6 off, 5 on, 6 on, 7 on, 8 off, 7 off, 5 on. A
+camera port with threshold 10 and H 2 enters at 10 and holds down to 8. A
+fill level that moves between 5 and 6 every few cycles turns the dsp0 flag
+on and off with H = 0, but leaves it on with H = 1 or more.
+
+The flag is updated at the edge after the port samples ``fill``, and the
+arbiter samples it at the edge after that, so a grant uses pressure and
+priority at most three cycles behind ``fill``.
+
+A ``PRESSURE`` write changes threshold, enable, H and urgent QoS at one
+edge, edge W, which is the edge at which the acknowledge rises (see Ring
+access time). The flag computed at edge W + 1 uses the new values, and
+grants made after edge W + 2 see the result. All of this happens before the
+station offers the write's response, so a request sent after the response
+never sees the old setting. While the port is under pressure:
+
+* clearing ``enable`` ends pressure at edge W + 1, at any fill level. The
+  flag is then off, and setting ``enable`` again turns it on only at an
+  entry level, not at a level in the hold band;
+* a new threshold or H is applied at edge W + 1 like any fill level change.
+  If the fill level is outside the new hold band, pressure ends there. If it
+  is inside the band, pressure stays on, and a fill level at the new entry
+  level turns pressure on whatever it was.
+
+A core reset returns ``PRESSURE`` to its reset value at the first ``clk``
+edge of the reset, so H is 0 and from the second edge on the flag follows
+the entry compare at the reset threshold. The flag itself has no reset
+value.
 
 Classes
 ~~~~~~~
@@ -287,7 +345,7 @@ ring. Unused bits read 0 and ignore writes.
    * - ``0x00``
      - ``VERSION``
      - read
-     - ``0x0100``
+     - ``0x0100`` in ``marb`` and ``marb_eco``, ``0x0101`` in ``marb_meco``
      - block version
    * - ``0x10 + 4p``
      - ``PRIO_LO`` of port p
@@ -303,7 +361,8 @@ ring. Unused bits read 0 and ignore writes.
      - ``PRESSURE`` of port p
      - read/write
      - display ``0x0F12``, camera ``0x0F1E``
-     - ``[3:0]`` threshold, ``[4]`` enable, ``[11:8]`` urgent QoS
+     - ``[3:0]`` threshold, ``[4]`` enable, ``[6:5]`` hysteresis (``marb_meco``
+       only, unused in ``marb`` and ``marb_eco``), ``[11:8]`` urgent QoS
    * - ``0x13 + 4p``
      - ``QUEUE_CLASS`` of port p
      - read/write

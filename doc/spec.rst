@@ -180,17 +180,20 @@ emptied by its writes, so the danger is a full one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 30 25 25
 
    * - Port kind
      - Its master's buffer
-     - Under pressure when ``PRESSURE.enable`` is 1 and
+     - Enters pressure at
+     - Holds it while (``marb_meco``)
    * - display (0, 1)
      - runs empty if reads fall behind
      - ``fill <= threshold``
+     - ``fill <= min(threshold + H, 14)``
    * - camera (2 to 5)
      - overflows if writes fall behind
      - ``fill >= threshold``
+     - ``fill >= max(threshold - H, 1)``
 
 Pressure applies to every queued request of the port, reads and writes,
 including those queued before it began. A request granted under pressure leaves
@@ -198,6 +201,51 @@ with ``AxQOS`` raised to the larger of its own QoS and the port's urgent QoS.
 For example, dsp0 at fill level 1 with its reset settings (threshold 2, urgent
 QoS 15) has every queued request at priority 4, and a read that asked for QoS 3
 leaves with ``dn_arqos`` at 15.
+
+In release 1.0 (``marb`` and ``marb_eco``) the port is under pressure exactly
+when enable is set and the fill level is at the entry level. A level that
+hovers at the threshold then turns pressure on and off every few cycles, and
+each change moves the port's queued requests between priority 4 and the
+table's value and toggles their raised QoS, so the NoC sees the port's QoS
+flicker. Release 1.1 (``marb_meco``) adds hysteresis. The registered
+pressure flag in ``marb_port`` is the state, and its next value is
+
+    enable AND (entry OR (flag AND hold))
+
+with the hold band H levels wider than the entry band, H being
+``PRESSURE[6:5]``. We stop the hold bound at 14 (display) and 1 (camera),
+because a bound of 15 or 0 would include every fill level, and a port that
+entered pressure would then keep it until enable was cleared. Thresholds of
+15 and 0 still enter at every level, as in release 1.0. With H = 0 the hold
+band lies inside the entry band, so the rule is release 1.0's exactly.
+
+The flag has no reset. During a core reset the configuration is held at its
+defaults, so H is 0, the hold term adds nothing, and the flag follows the
+entry compare from the second edge of the reset on. Because the flag only
+enters an AND with the hold compare, an unknown flag in a four-state
+simulation cannot make the next value unknown once the entry and hold
+compares are known. A multiplexer with the flag as its select would stay
+unknown even with equal inputs.
+
+In ``marb_port`` the entry compare passes the kept cut point ``u_entry_cut``
+and the next value passes ``u_next_cut``, which drives both the flag and the
+select of the urgent priority. Release 1.1 adds only the hold compare
+(``hold_sum``, ``hold_bound``, ``pressure_hold``) and the OR term between
+those two cut points. In ``marb_cfg_regs`` the two H bits of each port are
+written with the rest of ``PRESSURE`` through ``port_write_cut[p][2]``,
+reset to 0, and read into bits 6:5 under ``port_select_cut[p][2]``.
+``VERSION`` is sixteen ``marb_version_bit`` instances, and 1.1 moves bit 0 to
+its tie-high cell, so it reads ``0x0101``. The 1.1 changes to the RTL, the
+reference model and the testbench stand as patches in ``eco/marb_meco/``,
+which ``make meco-sources`` applies to a copy in ``build/meco/src``, and
+``design_meco.json`` names that copy, so ``rtl/`` keeps the 1.0 function that
+``marb`` and ``marb_eco`` are built from.
+
+A ``PRESSURE`` write lands in the register at the edge at which the
+acknowledge rises, and the flag computed at the next edge uses it, as the
+interface document gives. The testbench checks that a request sent after the
+write's ring response is granted under the new setting, in every case of
+a threshold, H or enable written while the port is under pressure.
 
 Age and rotation
 ~~~~~~~~~~~~~~~~
