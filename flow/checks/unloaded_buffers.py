@@ -57,7 +57,9 @@ def unloaded(path):
         if len(fields) < 3:
             raise ValueError("%s: unparsed component: %s" % (path, statement[:80]))
         masters[fields[1]] = fields[2]
-    drivers = {name for name, master in masters.items() if DRIVERS.match(master)}
+    # A free spare drives nothing until a metal-only change uses it.
+    drivers = {name for name, master in masters.items()
+               if DRIVERS.match(master) and not name.startswith("spare_")}
 
     # Connections stand ahead of the first '+' of a net
     loads = {}
