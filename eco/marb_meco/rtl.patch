@@ -51,7 +51,7 @@ index f7ddb88..97a7c3a 100644
      .pressure          (pressure[5]),
      .ar_push_valid     (ar_push_valid[5]),
 diff --git a/rtl/marb_cfg_regs.sv b/rtl/marb_cfg_regs.sv
-index 70bb654..53d1a46 100644
+index 70bb654..d418231 100644
 --- a/rtl/marb_cfg_regs.sv
 +++ b/rtl/marb_cfg_regs.sv
 @@ -29,7 +29,7 @@ module marb_cfg_regs
@@ -90,15 +90,29 @@ index 70bb654..53d1a46 100644
      assign port_cfg[p].urgent_qos = urgent_qos[p];
      assign port_cfg[p].ar_class   = ar_class[p];
      assign port_cfg[p].aw_class   = aw_class[p];
-@@ -234,7 +244,7 @@ module marb_cfg_regs
-         hit_writable = 1'b1;
-       end
-       if (port_select_cut[p][2]) begin
--        read_value   = {4'h0, urgent_qos[p], 3'b000, pressure_enable[p], threshold[p]};
-+        read_value   = {4'h0, urgent_qos[p], 1'b0, hysteresis[p], pressure_enable[p], threshold[p]};
-         hit_writable = 1'b1;
-       end
-       if (port_select_cut[p][3]) begin
+@@ -262,10 +272,21 @@ module marb_cfg_regs
+     );
+   end
+ 
++  // The hysteresis field joins the read data after its cut points.
++  logic [15:0] hysteresis_read;
++
++  always_comb begin
++    hysteresis_read = 16'h0000;
++    for (int p = 0; p < NPORT; p++) begin
++      if (port_select_cut[p][2])
++        hysteresis_read[6:5] = hysteresis[p];
++    end
++  end
++
+   // response
+   always_ff @(posedge clk) begin
+     if (pending) begin
+-      acknowledge_data  <= read_value_cut;
++      acknowledge_data  <= read_value_cut | hysteresis_read;
+       acknowledge_error <= write_q ? !hit_writable : !(hit_writable || hit_read_only);
+     end
+   end
 diff --git a/rtl/marb_pkg.sv b/rtl/marb_pkg.sv
 index 192a958..af53f00 100644
 --- a/rtl/marb_pkg.sv
