@@ -253,9 +253,14 @@ def find_difference(args):
 
     # Nets of the base that the patch can take as they are: the same function
     # of the same sources, found by the simulated values
+    # Nets driven by the smallest cells (xp33 to xp67) are left out: another
+    # load on them, which may stand far off, costs more than a spare gate.
     base_nets = {}
     for net, value in base_memo.items():
         if value in (0, MASK) or base.source_key(net) is not None:
+            continue
+        driver = base.netlist.instances[base.driver[net][0]]["cell"]
+        if re.search(r"xp\d", driver):
             continue
         base_nets.setdefault(value, net)
     reusable = {}
@@ -497,7 +502,36 @@ def map_patch(args):
         depth = cell_depths(netlist, cells, set(binding["outputs"]))
         queues[group] = sorted(netlist.instances, key=lambda name: (depth.get(name, 99), name))
 
+    # Each cell aims at the mean place of the cells that it drives and that
+    # already have a spare, or of the changed points that it drives, so that
+    # a chain of gates stays a chain of neighbours; a cell with neither aims
+    # at its group's points. The base's inputs are left out, since a reused
+    # net of the base may stand far off.
+    anchors = {}
+    loads = {}
+    for group in groups:
+        binding = bindings[group]
+        netlist = netlists[group]
+        readers = {}
+        for name, instance in netlist.instances.items():
+            for pin, net in instance["pins"].items():
+                if pin in cells[instance["cell"]]["inputs"]:
+                    readers.setdefault(netlist.alias.get(net, net), []).append(name)
+        for name, instance in netlist.instances.items():
+            points = []
+            driven = []
+            for pin, net in instance["pins"].items():
+                net = netlist.alias.get(net, net)
+                for port, key in binding["outputs"].items():
+                    if netlist.alias.get(port, port) == net:
+                        points.append(place_of(key))
+                if pin in cells[instance["cell"]]["outputs"]:
+                    driven += readers.get(net, [])
+            anchors[(group, name)] = points
+            loads[(group, name)] = driven
+
     assignment = {}
+    placed = {}
     record = []
     failures = []
     while any(queues.values()):
@@ -511,10 +545,14 @@ def map_patch(args):
             if not free:
                 failures.append("%s %s (%s): no free spare of %s" % (group, name, master, spare_master))
                 continue
-            home = homes[group]
-            best = min(free, key=lambda spare: abs(spare[1] - home[0]) + abs(spare[2] - home[1]))
+            points = list(anchors[(group, name)])
+            points += [placed[(group, load)] for load in loads[(group, name)] if (group, load) in placed]
+            aim = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points else homes[group]
+            best = min(free, key=lambda spare: abs(spare[1] - aim[0]) + abs(spare[2] - aim[1]))
             free.remove(best)
             assignment[(group, name)] = best[0]
+            placed[(group, name)] = best[1:]
+            home = homes[group]
             record.append((group, name, master, best[0], spare_master, best[1], best[2], home[0], home[1],
                            abs(best[1] - home[0]) + abs(best[2] - home[1])))
 
