@@ -289,6 +289,14 @@ def find_difference(args):
         json.dump(bindings, handle, indent=1, sort_keys=True)
     with open(os.path.join(args.out, "groups.txt"), "w") as handle:
         handle.write("\n".join(sorted(groups)) + "\n")
+    # Where each port of a group joins the base, for the timing of the base
+    # that the group's synthesis is given
+    with open(os.path.join(args.out, "timing_points.txt"), "w") as handle:
+        for group in sorted(bindings):
+            for port, key in sorted(bindings[group]["inputs"].items()):
+                handle.write("%s input %s %s\n" % (group, port, " ".join(key)))
+            for port, key in sorted(bindings[group]["outputs"].items()):
+                handle.write("%s output %s %s\n" % (group, port, " ".join(key)))
     with open(os.path.join(args.out, "difference.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report[:2]))
