@@ -43,13 +43,22 @@ $(MECO_PATCH)/patch.v $(MECO_PATCH)/bindings.json: $(ECO_NETLIST) $(MECO_SYNTH)/
 	$(PYTHON) eco/meco_patch.py difference --models $(MECO_MODELS) --base $(ECO_NETLIST) \
 		--patched $(MECO_SYNTH)/marb.v --out $(MECO_PATCH)
 
-# Each group of the patch on the spares' masters alone
-$(MECO_PATCH)/mapped: $(MECO_PATCH)/patch.v tools/meco_patch_synth.tcl constraints/meco_patch.sdc $(ECO_DEF)
+# The base's arrival and required times where each group joins it
+$(MECO_PATCH)/timing: $(MECO_PATCH)/patch.v $(ECO_ODB) eco/meco_timing.tcl constraints/marb_func_eco.sdc
+	@rm -rf $@ && mkdir -p $@
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_BASE_ODB=$(ECO_ODB) MARB_SDC=constraints/marb_func_eco.sdc \
+		FLOW_HOME=$(FLOW_HOME) MARB_TIMING_POINTS=$(MECO_PATCH)/timing_points.txt MARB_TIMING_DIR=$@ \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit eco/meco_timing.tcl > $@/timing.log 2>&1 \
+		|| (tail -20 $@/timing.log; exit 1)
+	@grep "^meco timing" $@/timing.log
+
+# Each group of the patch on the spares' masters alone, timed by the base
+$(MECO_PATCH)/mapped: $(MECO_PATCH)/patch.v $(MECO_PATCH)/timing tools/meco_patch_synth.tcl $(ECO_DEF)
 	@rm -rf $@ && mkdir -p $@
 	masters=$$($(PYTHON) eco/meco_patch.py masters --def $(ECO_DEF)) || exit 1; \
 	for group in $$(cat $(MECO_PATCH)/groups.txt); do \
 		TMPDIR=/tmp $(GATESYN) tools/meco_patch_synth.tcl $@/mapped_$$group.v $< marb_meco_patch_$$group \
-			constraints/meco_patch.sdc $$masters > $@/synth_$$group.log 2>&1 \
+			$(MECO_PATCH)/timing/timing_$$group.sdc $$masters > $@/synth_$$group.log 2>&1 \
 			|| { tail -30 $@/synth_$$group.log; exit 1; }; \
 		grep -h "FLOW-040" $@/synth_$$group.log; \
 	done
