@@ -1,10 +1,19 @@
 # Parasitics and timing model of a routed level at one corner and mode
-# Each corner runs in a session of its own, because with several corners
-# loaded the fast model takes the slow corner's clock-to-output.
+# The session must hold one corner's libraries and one scene, or the fast
+# model would get the slow clock-to-output and hide hold misses at the top.
+set corners [lsort -unique [concat {*}[lmap lib $::env(MARB_LIBS) {
+    lrange [regexp -inline {_(SS|TT|FF)_} [file tail $lib]] 1 1
+}]]]
+if {[llength $corners] != 1} {
+    error "timing model: libraries of corners {$corners} in one session"
+}
 foreach lib $::env(MARB_LIBS) {
     read_liberty $lib
 }
 read_db $::env(MARB_ODB)
+if {[llength [sta::scenes]] != 1} {
+    error "timing model: [llength [sta::scenes]] scenes in one session"
+}
 
 # Constraints
 # The SDC comes without set_driving_cell, which the model would otherwise add

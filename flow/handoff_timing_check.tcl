@@ -9,7 +9,7 @@ puts "Netlist: [llength [get_cells *]] instances, [llength [get_nets *]] nets, [
 read_spef $::env(MARB_SPEF)
 report_parasitic_annotation -report_unannotated
 
-# Constraints as handed off, on the built tree
+# Standalone constraints as handed off, on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MARB_SDC)
 set_propagated_clock [all_clocks]
@@ -18,6 +18,63 @@ check_setup -verbose
 set label "$::env(MARB_MODE) $::env(MARB_CORNER)"
 puts [format "Slack %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
     [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
+
+# Port timing against the sourced SDC's
+# Each endpoint line of the two reports (required, arrival, slack) must
+# agree within 0.01 ps, the rounding of the reference times.
+proc port_timing {text} {
+    set found {}
+    set group ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+) group (.*)$} $line -> check name]} {
+            set group "$check $name"
+        } elseif {$group ne "" && [regexp {^(\S+) .*?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} \
+                $line -> endpoint required arrival slack]} {
+            dict set found "$group $endpoint" [list $required $arrival $slack]
+        } elseif {[regexp {\((MET|VIOLATED)\)$} $line]} {
+            puts "FAIL standalone SDC: unread report line: $line"
+            exit 1
+        }
+    }
+    return $found
+}
+
+with_output_to_variable text {
+    report_checks -path_delay min_max -from [all_inputs -no_clocks] -group_path_count 100000 \
+        -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay min_max -to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 1 -format end -digits 3
+}
+set standalone [port_timing $text]
+set file [open $::env(MARB_PORT_REPORT)]
+set sourced [port_timing [read $file]]
+close $file
+set largest 0.0
+set differences {}
+dict for {key values} $sourced {
+    if {![dict exists $standalone $key]} {
+        lappend differences "$key: missing"
+        continue
+    }
+    foreach a $values b [dict get $standalone $key] {
+        set largest [expr {max($largest, abs($a - $b))}]
+        if {abs($a - $b) > 0.01} {
+            lappend differences "$key: $values against [dict get $standalone $key]"
+            break
+        }
+    }
+}
+dict for {key values} $standalone {
+    if {![dict exists $sourced $key]} {
+        lappend differences "$key: not in the sourced SDC's report"
+    }
+}
+puts [format "Port timing %s: %d endpoints from inputs or at outputs, standalone SDC within %.3f ps of the sourced one" \
+    $label [dict size $sourced] $largest]
+if {![dict size $sourced] || [llength $differences]} {
+    puts "FAIL standalone SDC: [llength $differences] endpoints differ, [lrange $differences 0 4]"
+    exit 1
+}
 
 # Model pins against the netlist's ports
 # The model lists each bus and its bits, so a bus name counts as a port too.
@@ -32,4 +89,4 @@ if {[llength $missing] || [llength $extra]} {
     puts "FAIL model pins: missing [lrange $missing 0 9], extra [lrange $extra 0 9]"
     exit 1
 }
-puts "PASS $label: netlist linked, SPEF and SDC read, model pins match the ports"
+puts "PASS $label: netlist linked, SPEF read, the standalone SDC times the ports as the sourced one, model pins match the ports"
