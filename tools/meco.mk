@@ -45,3 +45,39 @@ check-xprop-meco: $(MECO_SRC)/applied $(CELL_MODELS)
 		$(MECO_XPROP)/physical.v $(OWN_CELLS) \
 		tests/xprop_tb.sv --top xprop_tb > $(MECO_XPROP)/netlist.log 2>&1
 	@$(PYTHON) flow/checks/xprop_verdict.py rtl=$(MECO_XPROP)/rtl.log netlist=$(MECO_XPROP)/netlist.log
+
+# VERSION bit against its surviving mutant
+# The mutant inverts the select at the read term of a bit tied low, which
+# still reads 0, so it changes no output. The proof covers every select
+# value. The same proof on a bit tied high must find the difference, and sby
+# exits 2 for that, where other codes are an error or a time-out.
+SBY ?= sby
+VERSION_BITS_BUILD := $(MECO_BUILD)/version_bits
+VERSION_BITS_INPUTS := $(VERSION_BITS_BUILD)/version_bits.sby $(VERSION_BITS_BUILD)/mutant.sv \
+	tests/version_bits/version_bits.sv rtl/marb_version_bit.sv
+
+.PHONY: version-bits version-bits-bad
+
+$(VERSION_BITS_BUILD)/mutant.sv: tests/cases/version_select.patch rtl/marb_version_bit.sv
+	@mkdir -p $(@D)
+	patch -s -o - rtl/marb_version_bit.sv $< > $@
+
+$(VERSION_BITS_BUILD)/version_bits.sby: tests/version_bits/version_bits.sby
+	@mkdir -p $(@D)
+	sed -e 's#@ROOT@#$(CURDIR)#g' -e 's#@MUTANT@#$(abspath $(VERSION_BITS_BUILD))/mutant.sv#g' $< > $@
+
+version-bits: $(VERSION_BITS_INPUTS)
+	cd $(VERSION_BITS_BUILD) && timeout 120 $(SBY) -f version_bits.sby tied_low > version_bits.log 2>&1; \
+	status=$$?; grep "DONE (" version_bits.log; \
+	if [ $$status -ne 0 ]; then grep "failed assertion\|ERROR" version_bits.log; \
+		echo "version-bits: FAIL"; exit 1; fi
+	@echo "version-bits: PASS"
+
+version-bits-bad: $(VERSION_BITS_INPUTS)
+	cd $(VERSION_BITS_BUILD) && timeout 120 $(SBY) -f version_bits.sby tied_high > version_bits_bad.log 2>&1; \
+	status=$$?; grep "DONE (\|failed assertion" version_bits_bad.log; \
+	if [ $$status -ne 2 ] || ! grep -q "DONE (FAIL" version_bits_bad.log; then \
+		echo "version-bits-bad: the proof did not find the mutant on a bit tied high (exit $$status)"; \
+		echo "version-bits-bad: FAIL"; exit 1; fi
+	@echo "version-bits-bad: the proof finds the mutant where the bit is tied high, as it should"
+	@echo "version-bits-bad: PASS"
