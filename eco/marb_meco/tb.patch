@@ -1,5 +1,5 @@
 diff --git a/tb/marb_tb.sv b/tb/marb_tb.sv
-index cb425d4..dd43cfb 100644
+index cb425d4..19dc3b1 100644
 --- a/tb/marb_tb.sv
 +++ b/tb/marb_tb.sv
 @@ -517,6 +517,23 @@ module marb_tb;
@@ -47,7 +47,20 @@ index cb425d4..dd43cfb 100644
      model.grant_log.delete();
      model.log_grants = 1;
      ring_write(class_limit_address(0), 16'h00FF);
-@@ -2191,6 +2214,289 @@ module marb_tb;
+@@ -1270,6 +1293,12 @@ module marb_tb;
+       hold_case(3, slot);
+     $display("order: read hold taken with the backlog in %0d of %0d cam1 slots", hold_slots_covered, SLOTS);
+ 
++    // one backlog slot on every other port, so that the read hold of each
++    // reorder buffer is taken
++    for (int port = 0; port < PORTS; port++)
++      if (port != 3)
++        hold_case(port, (5 * port + 2) % SLOTS);
++
+     // two reads of one ID in every ordered pair of slots
+     slot_pairs();
+ 
+@@ -2191,6 +2220,289 @@ module marb_tb;
      restore_registers();
    endtask
  
@@ -337,7 +350,7 @@ index cb425d4..dd43cfb 100644
    // Run
  
    initial begin
-@@ -2207,6 +2513,8 @@ module marb_tb;
+@@ -2207,6 +2519,8 @@ module marb_tb;
        "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
        default: watchdog_ns = 80000.0;
      endcase
@@ -346,7 +359,7 @@ index cb425d4..dd43cfb 100644
  
      // Both resets at their minimum lengths. They start high so that each
      // has a falling edge to assert on.
-@@ -2233,6 +2541,8 @@ module marb_tb;
+@@ -2233,6 +2547,8 @@ module marb_tb;
        "ring": test_ring();
        default: fail($sformatf("no test named %s", name));
      endcase
