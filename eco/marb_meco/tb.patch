@@ -1,5 +1,5 @@
 diff --git a/tb/marb_tb.sv b/tb/marb_tb.sv
-index cb425d4..19dc3b1 100644
+index cb425d4..6d60b5b 100644
 --- a/tb/marb_tb.sv
 +++ b/tb/marb_tb.sv
 @@ -517,6 +517,23 @@ module marb_tb;
@@ -26,7 +26,50 @@ index cb425d4..19dc3b1 100644
    task automatic clocks(int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -1057,11 +1074,17 @@ module marb_tb;
+@@ -976,6 +993,42 @@ module marb_tb;
+ 
+   int hold_slots_covered = 0;
+ 
++  // Two reads of ID 2 and fourteen of ID 3 held by the NoC, then released
++  // with the younger ID 2 read first while a fresh stream of ID 3 goes on.
++  // The port must go into read hold, and the backlog must drain.
++  task automatic stream_hold_case(int port);
++    int issued = model.reads_issued;
++    int certain = model.ports[port].hold_certain_cycles;
++    int waited = 0;
++    noc_ordered(1);
++    noc.hold(8'hC1);
++    noc.hold(8'hC2);
++    noc.hold(8'hC3);
++    masters[port].read(6'd2, random_address(8'hC1), 8);
++    masters[port].read(6'd2, random_address(8'hC2), 8);
++    for (int index = 0; index < 14; index++)
++      masters[port].read(6'd3, random_address(8'hC3), 8);
++    wait_reads_issued(issued + 16);
++    feeder_on = 1;
++    fork
++      read_feeder(port, 6'd3, 8'h00, 8);
++    join_none
++    clocks(4);
++    noc.release_tag(8'hC2);
++    noc.release_tag(8'hC1);
++    noc.release_tag(8'hC3);
++    while (model.ports[port].reads_by_id[2].size() > 0 && waited < 3000) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (model.ports[port].reads_by_id[2].size() > 0)
++      fail($sformatf("%s backlog of ID 2 never drained behind a fresh stream of ID 3", port_name(port)));
++    if (model.ports[port].hold_certain_cycles == certain)
++      fail($sformatf("%s backlog of ID 2 never waited the 40 cycles that make read hold certain", port_name(port)));
++    stop_feeder();
++    wait_quiet();
++  endtask
++
+   // A fresh stream of ID 3 every cycle while the read of ID 2 in the given
+   // slot has a due backlog. A filler holds that slot until the rest are
+   // taken, so the backlog read is the last one granted into it.
+@@ -1057,11 +1110,17 @@ module marb_tb;
      end
      if (!masters_idle())
        fail("requests not taken while class 0 was stopped");
@@ -47,20 +90,19 @@ index cb425d4..19dc3b1 100644
      model.grant_log.delete();
      model.log_grants = 1;
      ring_write(class_limit_address(0), 16'h00FF);
-@@ -1270,6 +1293,12 @@ module marb_tb;
+@@ -1270,6 +1329,11 @@ module marb_tb;
        hold_case(3, slot);
      $display("order: read hold taken with the backlog in %0d of %0d cam1 slots", hold_slots_covered, SLOTS);
  
-+    // one backlog slot on every other port, so that the read hold of each
-+    // reorder buffer is taken
-+    for (int port = 0; port < PORTS; port++)
-+      if (port != 3)
-+        hold_case(port, (5 * port + 2) % SLOTS);
++    // the fresh stream against a due backlog on every other port, so that
++    // the read hold of each reorder buffer decides whether the backlog drains
++    for (int port = 1; port < PORTS; port++)
++      stream_hold_case(port);
 +
      // two reads of one ID in every ordered pair of slots
      slot_pairs();
  
-@@ -2191,6 +2220,289 @@ module marb_tb;
+@@ -2191,6 +2255,289 @@ module marb_tb;
      restore_registers();
    endtask
  
@@ -97,7 +139,7 @@ index cb425d4..19dc3b1 100644
 +      end
 +  endtask
 +
-+  // The rule as written in the interface document, in danger levels
++  // The flag's next value, in danger levels
 +  function automatic bit pressure_rule(int danger, int danger_threshold, int hysteresis, bit enable, bit flag);
 +    int bound = danger_threshold + hysteresis;
 +    if (bound > 14)
@@ -350,7 +392,7 @@ index cb425d4..19dc3b1 100644
    // Run
  
    initial begin
-@@ -2207,6 +2519,8 @@ module marb_tb;
+@@ -2207,6 +2554,8 @@ module marb_tb;
        "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
        default: watchdog_ns = 80000.0;
      endcase
@@ -359,7 +401,7 @@ index cb425d4..19dc3b1 100644
  
      // Both resets at their minimum lengths. They start high so that each
      // has a falling edge to assert on.
-@@ -2233,6 +2547,8 @@ module marb_tb;
+@@ -2233,6 +2582,8 @@ module marb_tb;
        "ring": test_ring();
        default: fail($sformatf("no test named %s", name));
      endcase
