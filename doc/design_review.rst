@@ -3,8 +3,9 @@ Orchha-MARB design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it. Every fault that could be shown with a failing case is listed
-below with its fix. Rows 1 to 15 come from the review of the plan and rows 16
-to 19 from a second review. Where a later row changed an earlier fix, the
+below with its fix. Rows 1 to 15 come from the review of the plan, rows 16
+to 19 from a second review, and rows 20 to 26 from the review of the plan for
+release 1.1 (spare cells and the metal-only revision ``marb_meco``). Where a later row changed an earlier fix, the
 earlier row gives the fix as it now stands.
 
 .. list-table::
@@ -157,3 +158,70 @@ earlier row gives the fix as it now stands.
      - ``ring_in_ready`` and ``ring_out_ready`` on the ring port.
        ``ring_in_ready`` is low while the station is in reset.
      - ``ring_reset`` run, bytes offered to the station in reset
+   * - 20
+     - The 1.1 function is put in ``rtl/`` behind a top-level parameter. The
+       frozen levels' RTL must stay as it is, a design file can't set a
+       parameter, so ``marb_meco``'s checks would run the 1.0 function, and
+       the 1.0 bench's VERSION check would fail on the 1.1 netlist.
+     - serious
+     - ``rtl/``, ``model/`` and ``tb/`` stay at 1.0. The 1.1 changes are
+       patches in ``eco/marb_meco/`` that make applies to a copy, and
+       ``marb_meco`` has its own design file on that copy.
+     - ``marb_meco``'s bench, coverage, mutants, rtl and equiv on the patched
+       copy; ``marb`` and ``marb_eco`` pass on the unpatched sources
+   * - 21
+     - VERSION 0x0100 to 0x0101 "by re-tying" fails: VERSION is a constant,
+       synthesis folds it into the read logic, and bit 0 has no pin to
+       reconnect.
+     - serious
+     - VERSION is built from metal-programmable bits, a kept tie pair and an
+       AND read term per bit (``marb_version_bit``).
+     - the ECO's VERSION change by reconnecting ties, read back as 0x0101 by
+       the patched bench on ``marb_meco``'s netlist and 0x0100 on
+       ``marb_eco``'s
+   * - 22
+     - A sparse spare mix (about 2 flops and 8 gates per 400 um2) can't hold
+       12 register bits with their write, reset and read terms and 20 to 25
+       gates at each port, and copying whole cones would add the table
+       select and the read multiplexer too.
+     - serious
+     - Denser clusters at the configuration registers, the hub and each
+       port's pressure and priority logic beside the grid, and named cut
+       points in the base so that only the new function is patched.
+     - the ECO's record of every spare used, its place and distance, and the
+       free spares left in each cluster
+   * - 23
+     - A spare flop beside a W skid buffer, a reorder buffer or a queue
+       payload hangs on a gated leaf; used as an H bit it captures only while
+       that gate is enabled.
+     - serious
+     - Spare flops only on ungated clk leaves, never on the ECO's spare
+       leaves.
+     - ``make check-spares`` and its bad case; the patched bench writing and
+       reading H on ``marb_meco``'s netlist
+   * - 24
+     - A display port at threshold 13 with H = 2 holds while fill <= 15 and a
+       camera port at threshold 2 with H = 2 while fill >= 0, so pressure
+       never ends.
+     - serious
+     - The hold bound stops at 14 (display) and 1 (camera); thresholds 15
+       and 0 keep their always-on meaning.
+     - hysteresis cases of the patched ``priority`` run at thresholds 0, 1,
+       13, 14 and 15 with H from 0 to 3 on both kinds of port
+   * - 25
+     - The flag fed back through a multiplexer with an unknown select and
+       equal inputs stays unknown in a four-state simulation.
+     - minor
+     - The next value is written enable AND (entry OR (flag AND hold)).
+     - the four-state run of ``marb_meco``'s control outputs
+   * - 26
+     - ``marb_meco``'s frozen table without the supply layers, no delay cell
+       among the spares while ``marb_eco`` has under 8 ps of hold at FF,
+       spare flops loading the ECO's spare leaves, no 588 ps margin run on
+       ``marb_meco``, and spares in the macros' pin-access gaps.
+     - minor
+     - V7 to M9 frozen, a hold delay cell in every spare group, spare flops
+       off the ECO's spare leaves, spares out of the gaps, and the margin run
+       on ``marb_meco``.
+     - ``marb_meco``'s frozen check, its FF hold slack, the skew and slew
+       checks, the margin check and the floorplan check

@@ -924,6 +924,98 @@ added or moved, and the ECO's own floorplan check counts them against the
 base's DEF. The ECO's other checks are the core skew in both modes at SS
 and FF and the downstream margin at 588 ps.
 
+Metal-only changes
+------------------
+
+A taped-out block takes a late functional change in metal alone, on spare
+cells, so that only the signal masks re-spin. Release 1.1 adds what the base
+needs for that, and ``marb_meco`` is the first such change, made on
+``marb_eco``'s routed database. The revised base keeps release 1.0's
+function, and ``marb`` and ``marb_eco`` are proved equivalent to the 1.0
+RTL.
+
+Cut points
+~~~~~~~~~~
+
+A patch should add only the new function and join the standing logic at
+named places. Flat synthesis leaves no such places, and copying whole cones
+back to registers would take the table select and the read multiplexer with
+them. So the RTL puts a kept buffer (``marb_cut_point``, one ``BUFx2``) at
+each place where a change in control logic joins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cut point
+     - Count
+     - What a patch does there
+   * - ``u_port_*.u_entry_cut``: a port's pressure entry compare
+     - 6
+     - reads the compare as it stands
+   * - ``u_port_*.u_next_cut``: the pressure flag's next value, which is
+       also the priority select
+     - 6
+     - drives a new next value into the buffer's input
+   * - ``u_cfg.u_regs.g_port_decode[p].g_register[r].u_select_cut`` and
+       ``u_write_cut``: each port register's address select and write
+       enable
+     - 48
+     - reads them for a new field's write and read terms
+   * - ``u_limit_select_cut``, ``u_limit_write_cut``,
+       ``u_count_select_cut``, ``u_version_select_cut``: the same for the
+       class registers and VERSION
+     - 10
+     - as above
+   * - ``u_cfg.u_regs.g_read_data[b].u_read_cut``: each read data bit ahead
+       of its register
+     - 16
+     - ORs a new field into the bit between the buffer and the register
+
+The 86 buffers and the VERSION cells below are made ``dont_touch`` in the
+floorplan, before the flow's tie repair and buffer removal, and the flow
+keeps them to GDS. They add one buffer delay to paths inside the
+configuration registers and the ports' pressure logic, none of which is
+near critical.
+
+VERSION
+~~~~~~~
+
+VERSION (0x0100 in ``marb`` and ``marb_eco``) is built from sixteen
+``marb_version_bit`` instances. Each holds a kept tie-high cell, a kept
+tie-low cell and an ``AND2`` read term whose inputs are the bit's tie and
+the VERSION select. A new revision moves a bit's read term from one tie to
+the other, which is one connection in metal. Written as a constant, VERSION
+would fold into the read logic, and a change would need new gates.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The patch is found, not written by hand (``tools/meco_eco.mk``):
+
+#. The patched RTL (``eco/marb_meco/``) is synthesized as the base is.
+#. ``eco/meco_patch.py`` compares it with ``marb_eco``'s routed netlist at
+   every register, cut point, VERSION read term, macro input and output
+   port, by 2,048 random values of the sources that both share (registers,
+   cut points, ports and ties). Points whose values differ, and new
+   registers, are the patch. The logic behind them, back to those sources,
+   is taken out as one module for each port and one for the configuration
+   registers, and any net inside it that has the same values as a net of
+   the base is read from the base instead.
+#. Each module is synthesized onto the masters that the spares offer, with
+   the plain flop standing for the spare scan flop.
+#. Each cell goes onto the nearest free spare of its master, measured from
+   its group's changed points, and the groups take turns so that none takes
+   the spares beside another's points. A point whose patched driver is a
+   kept tie of the base, as VERSION bit 0, is reconnected to that tie.
+#. ``eco/marb_meco.tcl`` makes the connections on ``marb_eco``'s routed
+   database, checks that no cell was added, removed, moved or resized, and
+   routes the touched nets again on M2 to M7.
+
+The comparison by random values only finds the points. The result is
+proved by the equivalence checker against the patched RTL and by sign-off's
+equivalence check against its synthesized netlist.
+
 Verification
 ------------
 
