@@ -876,6 +876,200 @@ added or moved, and the ECO's own floorplan check counts them against the
 base's DEF. The ECO's other checks are the core skew in both modes at SS
 and FF and the downstream margin at 588 ps.
 
+Spare cells
+-----------
+
+Release 1.1 changes the function by a metal-only ECO, in which no cell is
+added, removed, moved or resized. Every gate and flop that such a change
+needs must therefore already stand in the base, unused, near the logic that
+it will join. We place spare cells on a general plan rather than for one
+patch: a regular grid of small groups over the whole L, and denser clusters
+where late changes to control logic land. The plan is fixed here, before any
+patch is synthesized. If a patch does not fit, the plan is revised as a
+plan, with its reason.
+
+Mix
+~~~
+
+Every group and cluster holds the same kinds of cell, all RVT like most of
+the logic. The kit has no MUX2, so a two-way select is an AO22 with an
+inverter, or an AOI22 or OAI22 where the polarity suits. The hold delay cell
+is there because marb_eco has under 8 ps of hold slack at FF, so a short
+patched path may need delay, and the layout's repairs bar that cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Grid group
+     - Configuration cluster
+     - Hub cluster
+     - Each port's cluster
+   * - inverter
+     - ``INVx2``
+     - 2
+     - 10
+     - 6
+     - 5
+   * - buffer
+     - ``BUFx2``
+     - 2
+     - 4
+     - 4
+     - 2
+   * - hold delay
+     - ``HB1xp67``
+     - 1
+     - 4
+     - 2
+     - 2
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 12
+     - 8
+     - 6
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 14
+     - 8
+     - 6
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - 12
+     - 6
+     - 5
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - 6
+     - 4
+     - 5
+   * - AO22
+     - ``AO22x1``
+     - 1
+     - 14
+     - 6
+     - 3
+   * - scan flop
+     - ``SDFHx1``
+     - 2
+     - 16
+     - 8
+     - 4
+   * - tie-high
+     - ``TIEHIx1``
+     - 1
+     - 4
+     - 2
+     - 1
+   * - tie-low
+     - ``TIELOx1``
+     - 1
+     - 8
+     - 4
+     - 3
+
+The table is kept in ``flow/spare_plan.txt``, which both the script that
+makes the spares and their check read.
+
+Clusters
+~~~~~~~~
+
+The clusters are sized from what a typical late change in control logic
+needs. A new register field of about 12 bits, with its write enable, reset
+and read term for each bit, takes about 12 flops and 40 to 50 gates (a
+write select, a reset term and a read term per bit, and the address
+decode). A change to one port's pressure compare and flag takes 20 to 25
+gates. Each cluster holds about one and a half times that:
+
+* The configuration cluster, at the registers under ``u_cfg.u_regs``, has
+  16 flops and 76 gates.
+* The hub cluster, at the request queues and the arbiter, has 8 flops and
+  44 gates.
+* Each port's cluster, at the ``pressure`` and ``prio`` registers of its
+  ``u_port_*``, has 4 flops and 34 gates. Two new bits of a port's
+  configuration can sit there on spare flops, which saves two long nets
+  from the configuration registers.
+
+Note that the placer puts every port's ``pressure`` and ``prio`` registers
+near the hub, not at the port's pins, because they feed the arbiter, so
+the port clusters stand around the hub too. The configuration registers
+drive all six ports and the hub, so they are placed in the east arm close
+to the hub, not at the ring station on the east edge.
+
+Placement
+~~~~~~~~~
+
+The spares are made after global placement, by ``flow/spares.tcl`` in the
+flow's hook for that step, and the detailed placer then legalizes them
+among the placed logic. A cluster stands at the mean position of the
+registers that it serves. A grid group stands at each point of a 20 um grid
+over the bounding box of the core, so that no logic is more than about
+20 um of wire from a group. Each is moved to the nearest legal spot, within
+30 um for a cluster and 8 um for a group, or left out where there is none.
+A spot is legal when every row that it spans covers it and it keeps 2 um
+clear of every placement blockage. The rows leave out the notch and the
+macros with their cut rows, and the blockages are the notch, the macros'
+pin-access gaps and the band along the north edge that the top-level ECO
+fills, all found by query as the floorplan scripts find them. A group or
+cluster also keeps four rows clear of those placed before it. At 218.16 um
+this gives 85 groups, and 36 grid points, nearly all in the notch, have no
+group.
+
+Within a group the cells are laid out on every second row, a cell's width
+apart, so that they add about a quarter to the local density and the
+detailed placer moves them little.
+
+Ties and flops
+~~~~~~~~~~~~~~
+
+Every input of a spare gate and the D input of every spare flop is tied low,
+through the group's own tie-low cells with at most 30 pins on each. The
+tie-high cells are left free, so that the patch finds both values in every
+group. The gates, the ties and the tie nets are set dont_touch, which keeps
+them from the repairs.
+
+The spare flops are scan flops in the chains. Their clock pins are joined
+to ``clk`` before the tree is built and their scan enables to ``scan_en``,
+and the scan chains are stitched after them, so each spare flop takes its
+place in a chain like any other flop and keeps it when the chains are
+stitched again along the leaves. A patch that uses a spare flop reconnects
+only its D pin and its output, so the flop stays scannable in the same
+position. The tree builder hangs the spare flops on leaves of the ungated
+``clk`` tree, never behind a clock gate. The ECO's spare leaves take over
+the nearest register clock pins when they are added, and spare flops are
+left out of that, so the leaves keep their room for the moved port flops
+and a spare flop never rides on one. The flops are not dont_touch, since
+the tree builder stops on a dont_touch flop, but no step removes a flop
+whose output drives a scan chain.
+
+Names and check
+~~~~~~~~~~~~~~~
+
+Every spare is named ``spare_GROUP_KIND_N``, where ``GROUP`` is ``g000``
+upward for the grid groups (from the south-west, row by row) or the
+cluster's name (``cfg``, ``hub``, ``dsp0`` to ``cam3``), ``KIND`` is the
+first column of the table above, and ``N`` counts from 0 within the group
+(``spare_g017_nand2_0``, ``spare_cfg_sdfh_3``). A free spare is found by
+that name and by its tied inputs. The spares as made are listed in
+``3_3_spares.txt`` beside the flow's results.
+
+``make check-spares`` holds the final layout to that list and to the plan:
+every spare is still there, placed and free, its inputs tied, each group
+has the plan's mix, no spare lies in the notch, on a macro, in a pin-access
+gap or in a blockage, and every spare flop is on a ``clk`` scan chain, has
+its scan enable and sits on an ungated ``clk`` leaf that is not one of the
+ECO's spare leaves. ``make check-spares-bad`` runs it on a copy of the
+layout with one spare taken out, one spare flop moved behind a clock gate
+and one onto a spare leaf, and passes only if the check fails on all
+three. The ECO's own checks run the same check on the ECO's layout against
+the base's (``make eco-spares``), under which every spare must stay where
+and as the base has it.
+
 Verification
 ------------
 
