@@ -1070,6 +1070,10 @@ three. The ECO's own checks run the same check on the ECO's layout against
 the base's (``make eco-spares``), under which every spare must stay where
 and as the base has it.
 
+The spares cost 1,774 cells, 214.7 um2 (0.62 points of utilization over
+the L) and 218 clock sinks. The layout's figures before and after, and the
+ECO on the revised base, are in the run record runs/spares.rst.
+
 Verification
 ------------
 

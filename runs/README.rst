@@ -206,3 +206,13 @@ the last whole sign-off of each level in signoff.csv, which
      - 
      - 
      - 2
+   * - spares.rst (``d17315d``)
+     - GDS with 1,774 spare cells, own checks and the ECO's own checks passed; no sign-off run
+     - +69.5
+     - 0
+     - +5.4
+     - 32
+     - 1,776 (the notch markers)
+     - 19,824
+     - 97,798 (1,774 spares)
+     - 2
