@@ -10,13 +10,15 @@ spare leaves. Both runs below start from the release-1.0 synthesis and
 floorplan, and ``make flow-all FLOW_THREADS=4`` rebuilt everything from the
 floorplan on, since the hook is set in ``flow/config.mk``.
 
-The hook placed 85 grid groups and the 8 clusters, and the stitch that
-follows picked up the 218 spare flops:
+The hook placed 85 grid groups and the 8 clusters, and both the stitch
+that follows and the restitch along the clock leaves picked up the 218
+spare flops (26,594 and 26,637 flops in the base):
 
 ::
 
    spares: 85 groups on a 20 um grid (36 grid points without a legal spot), 8 clusters, 1774 cells, 214.7 um2
    scan stitch: 26812 flops on clk, 43 on ring_clk
+   scan restitch: 17 chains, 26855 flops, links between leaves 16954 before and 1675 after, ...
 
 The placement repair reports the spare tie-low nets (about 27 to 30 pins
 each) as too large and leaves them alone, as it should, since they are
