@@ -1030,7 +1030,8 @@ Ties and flops
 Every input of a spare gate and the D input of every spare flop is tied low,
 through the group's own tie-low cells with at most 30 pins on each. The
 tie-high cells are left free, so that the patch finds both values in every
-group. The gates, the ties and the tie nets are set dont_touch, which keeps
+group. Every spare must lie within 20 um of a tie-high and a tie-low cell of
+its own group or cluster. The gates, the ties and the tie nets are set dont_touch, which keeps
 them from the repairs.
 
 The spare flops are scan flops in the chains. Their clock pins are joined

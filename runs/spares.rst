@@ -128,7 +128,9 @@ On the second run:
      - PASS: 1,774 of 1,774 spares in the layout, 3,159 of 3,159 inputs
        tied, none used, 218 of 218 flops on 101 ungated clk leaves that are
        not ECO spare leaves and on clk scan chains, none in the notch, on a
-       macro, in a pin-access gap or in a blockage
+       macro, in a pin-access gap or in a blockage, and none farther than
+       12.6 um from a tie-high or tie-low cell of its group (an item added
+       to the check afterwards and run on the same layout)
    * - ``make check-spares-bad``
      - PASS: the check failed on ``spare_cfg_nand2_0`` missing, on
        ``spare_cfg_sdfh_0`` behind a clock gate of queue 0 and on

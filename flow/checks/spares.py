@@ -21,6 +21,7 @@ SPARE_LEAF = "clock_spare_leaf_"
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 WALK_LIMIT = 64
+TIE_REACH_UM = 20.0
 
 
 def read_plan(path):
@@ -244,6 +245,27 @@ def check_flops(report, layout, record, chains):
                 [f"{name} off every chain" for name in off_chain] + [f"{name} without scan enable" for name in no_enable])
 
 
+def check_reach(report, layout, record):
+    """Every spare within reach of a tie-high and a tie-low cell of its own group."""
+    components = layout.design["components"]
+    places = {}
+    for name, spare in record.items():
+        if name in components and "x" in components[name]:
+            places.setdefault(spare["group"], []).append((name, components[name]["x"], components[name]["y"]))
+    far = []
+    worst = 0.0
+    for group, members in sorted(places.items()):
+        for tie in TIES:
+            ties = [(x, y) for name, x, y in members if kind_of(name) == tie]
+            for name, x, y in members:
+                reach = min((abs(x - tx) + abs(y - ty) for tx, ty in ties), default=float("inf"))
+                worst = max(worst, reach)
+                if reach > TIE_REACH_UM:
+                    far.append(f"{name} {reach:.1f} um from a {tie}")
+    report.item("spares/reach", not far, f"the farthest spare is {worst:.1f} um from a tie-high or tie-low cell "
+                f"of its group, limit {TIE_REACH_UM:g} um", far)
+
+
 def check_unmoved(report, layout, record, base):
     """For a revision of the base: every spare where and as the base has it."""
     moved = []
@@ -322,6 +344,7 @@ def main():
     check_ties(report, layout, record)
     check_flops(report, layout, record, chains)
     check_places(report, layout, record, blockages, base is not None)
+    check_reach(report, layout, record)
     if base is not None:
         check_unmoved(report, layout, record, base)
     if broken:
