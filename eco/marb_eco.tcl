@@ -519,6 +519,13 @@ foreach inst [$block getInsts] {
     }
 }
 set enable_leaves [lsort -unique $enable_leaves]
+set old_enable_drivers {}
+foreach flop $flops {
+    set driver [driver_of [[$flop findITerm SE] getNet]]
+    if {$driver ne ""} {
+        lappend old_enable_drivers $driver
+    }
+}
 set tiles [dict create]
 foreach flop $flops {
     lassign [center $flop] x y
@@ -568,6 +575,47 @@ foreach key [lsort [dict keys $tiles]] {
     }
 }
 puts "eco: $enable_index scan enable leaves for the moved flops"
+
+# Enable buffers of the base that drove only moved flops now drive nothing.
+# They are taken out, and so is any buffer above them that this leaves
+# without a load, and the net above each is routed again.
+proc unloaded {net} {
+    return [expr {[llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0}]
+}
+set removed_enable 0
+set candidates [lsort -unique $old_enable_drivers]
+while {[llength $candidates] > 0} {
+    set next {}
+    foreach buffer $candidates {
+        set output [[$buffer findITerm Y] getNet]
+        if {$output ne "NULL" && ![unloaded $output]} {
+            continue
+        }
+        set parent [[$buffer findITerm A] getNet]
+        foreach net [list $parent $output] {
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
+        }
+        $buffer setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL"} {
+            dict unset rewired_nets [$output getName]
+            odb::dbNet_destroy $output
+        }
+        incr removed_enable
+        if {$parent ne "NULL"} {
+            $parent setDoNotTouch 1
+            dict set rewired_nets [$parent getName] 1
+            set driver [driver_of $parent]
+            if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                lappend next $driver
+            }
+        }
+    }
+    set candidates [lsort -unique $next]
+}
+puts "eco: $removed_enable scan enable buffers of the base left without loads removed"
 
 # Legal placement and routing of what changed
 # Cells that are new, moved or resized since the snapshot are legalized with
