@@ -231,6 +231,29 @@ set_dont_touch [get_cells [concat $spares $macro_leaves]]
 puts [format "clock tree: %d spare leaves at %.2f um pitch south of the ECO band, %d register clock pins each, room for %d of the %d flops that the ECO moves" \
     $spare_count $spare_pitch $spare_sinks [expr {$spare_count * $spare_room}] [llength $eco_flops]]
 
+# Leaves that the ECO empties most
+# A leaf that loses its port flops in the ECO drives the rest of its sinks
+# earlier and with a sharper edge, which takes hold slack from the paths
+# that they launch (7 ps at FF from a leaf that went from 55 sinks to 10).
+# Such leaves get the strongest clock buffer, whose delay and slew change
+# about half as much with the load.
+set few_moved 8
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set moved_sinks [dict create]
+foreach name $eco_flops {
+    dict incr moved_sinks [[[[$block findInst $name] findITerm CLK] getNet] getName]
+}
+set strengthened 0
+foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[dict exists $moved_sinks [$net getName]] && [dict get $moved_sinks [$net getName]] > $few_moved
+            && [$driver getMaster] ne $strong_master} {
+        $driver swapMaster $strong_master
+        incr strengthened
+    }
+}
+puts "clock tree: $strengthened leaves that lose more than $few_moved port flops in the ECO take [$strong_master getName]"
+
 # Every clock buffer keeps sinks
 proc empty_clock_buffers {port} {
     set empty {}
