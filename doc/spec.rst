@@ -837,7 +837,9 @@ by a count of the base, and works in this order:
    frozen tree loses no branch. The scan connections are not touched, so
    every chain keeps its order.
 #. The moved flops' scan enable pins get leaves of the scan enable tree of
-   their own, built the way the base builds that tree.
+   their own, built the way the base builds that tree. A base enable buffer
+   that drove only moved flops is removed, and so is any buffer above it
+   that this leaves without a load.
 #. The moved input flops, which now drive long nets from the band to the
    camera logic, are sized up to ``SDFHx3``, whose clock pin loads the
    spare leaves no more than ``SDFHx1``'s.
@@ -864,7 +866,12 @@ The base keeps room for it in these ways:
 * A row of spare clock leaves stands just south of that band. Each drives
   register clock pins in the base too and keeps room for 40 moved flops,
   well under the 64 loads of a standing leaf, and the number of spares
-  follows from the flops that the ECO moves.
+  follows from the flops that the ECO moves. A spare takes the nearest
+  register pins, but never more than half of those of one leaf, so no leaf
+  is emptied.
+* A leaf of the base that holds more than 8 of the flops that the ECO moves
+  gets a BUFx16f. The move takes those sinks off it, and a strong buffer
+  keeps the change in its delay small for the flops that stay.
 * The cam2 and cam3 port flops keep at least 150 ps of slack to their next
   stage in the base, to pay for the longer wire after the move.
 * The base layout is timed with the ECO's downstream budget, so the

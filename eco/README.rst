@@ -43,7 +43,10 @@ reads. It finds every object by name, pin or position:
    chain keeps its order.
 #. The moved flops' SE pins get scan enable leaves of their own, built as
    the base builds its tree: runs of at most 24 pins in tiles of 10 um,
-   each buffer a copy of the nearest standing leaf on its parent net.
+   each buffer a copy of the nearest standing leaf on its parent net. A
+   base enable buffer that drove only moved flops is then removed, with
+   any buffer above it that this leaves without a load, and the net above
+   it is routed again.
 #. The input flops, which now drive the long nets from the band to the
    camera logic, become SDFHx3. Its clock pin loads no more than SDFHx1's.
 #. Slew, capacitance and hold are repaired at SS and FF on the global
