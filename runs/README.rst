@@ -206,3 +206,23 @@ the last whole sign-off of each level in signoff.csv, which
      - 
      - 
      - 2
+   * - clock_fixes.rst (marb)
+     - GDS of 024efc9 from the clock tree stage, sign-off's slack check: passed
+     - +97.6
+     - 0
+     - +2.2
+     - 
+     - 
+     - 
+     - 97,689
+     - 2
+   * - clock_fixes.rst (marb_eco)
+     - the ECO on that base, sign-off's slack check: passed
+     - +16.6
+     - 0
+     - +8.2
+     - 
+     - 
+     - 
+     - 98,965 (2,541 added, 2,173 moved: 4.83%)
+     - 2
