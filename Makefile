@@ -30,7 +30,8 @@ ci-signoff:
 # release bars, under which an open item fails and every figure must match
 # the record; a failing make signoff stops it.
 .PHONY: signoff-marb release release-marb release-marb_eco release-marb_meco
-OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-eco-flops check-final-floorplan
+OWN_CHECKS := check-scan check-xprop check-slvt check-skew check-eco-ports check-eco-flops check-final-floorplan \
+	check-spares check-spares-bad check-unloaded check-unloaded-bad
 # The levels' sign-off runs may go side by side (SIGNOFF_JOBS=-j2), each on a
 # share of the cores, once the base and the ECO are built.
 SIGNOFF_JOBS ?= -j1
