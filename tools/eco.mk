@@ -142,7 +142,7 @@ $(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES)
 # Sign-off of the ECO: the ECO on the routed base, its own checks and the
 # proof, then every group of signoff. A check that fails does not stop the
 # others, and the target fails at the end.
-ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eqcheck-eco
+ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded eqcheck-eco
 
 signoff-eco:
 	$(MAKE) eco

@@ -95,8 +95,9 @@ $(MECO_GDS): $(MECO_ODB)
 # pin and cell as in marb_eco, scan shift through every chain with the used
 # spare flops in place, unknown control outputs after reset, and the proof
 # against the patched RTL.
-.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan meco-xprop eqcheck-meco signoff-meco
-MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan meco-xprop eqcheck-meco
+.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco signoff-meco
+MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan check-xprop-meco \
+	eqcheck-meco version-bits version-bits-bad
 
 meco-checks: $(MECO_OWN_CHECKS)
 
@@ -121,10 +122,6 @@ meco-floorplan-bad: tests/cases/bad_eco.def
 
 meco-scan: $(MECO_NETLIST)
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(MECO_NETLIST) CHECKS_BUILD=$(MECO_CHECKS)
-
-meco-xprop: $(MECO_NETLIST) $(MECO_SRC)/applied
-	$(MAKE) --no-print-directory check-xprop CHECK_NETLIST=$(MECO_NETLIST) CHECKS_BUILD=$(MECO_CHECKS) \
-		CHECK_RTL="$(MECO_RTL_FILES)"
 
 MECO_EQ_DIR = $(shell realpath -m build)/meco/eqcheck
 
