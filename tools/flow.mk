@@ -62,7 +62,7 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,global-place,flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/port_flops.tcl flow/scan_restitch.tcl))
-$(eval $(call content_stamp,route-repair,flow/route_repair.tcl))
+$(eval $(call content_stamp,route-repair,flow/route_repair.tcl flow/route_repair_fast.tcl))
 $(eval $(call content_stamp,final,flow/final_prepare.tcl))
 $(eval $(call content_stamp,def,flow/write_def.tcl))
 
@@ -138,10 +138,15 @@ $(ORFS_RESULTS)/5_2_route_drt.odb: $(ORFS_RESULTS)/5_1_grt.odb
 
 $(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_2_route_drt.odb $(call stamp,route-repair)
 	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
-		MARB_ODB=$< MARB_OUT=$@ \
+		MARB_ODB=$< MARB_OUT=$(ORFS_RESULTS)/5_2_route_both.odb \
 		MARB_SDC=$(ORFS_RESULTS)/5_1_grt.sdc FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_repair.tcl > $(FLOW_BUILD)/route_repair.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/route_repair.log; exit 1)
+	MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
+		MARB_ODB=$(ORFS_RESULTS)/5_2_route_both.odb MARB_OUT=$@ \
+		MARB_SDC=$(ORFS_RESULTS)/5_1_grt.sdc FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/route_repair_fast.tcl > $(FLOW_BUILD)/route_repair_fast.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/route_repair_fast.log; exit 1)
 
 # Fill cells, the final report and the GDS, merged by the flow's KLayout step
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
