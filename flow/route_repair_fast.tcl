@@ -9,7 +9,17 @@ foreach lib $::env(MARB_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 read_db $::env(MARB_ODB)
-read_sdc $::env(MARB_SDC)
+
+# The SDC's port drivers name the slow library, which this session lacks,
+# so they are read from the fast one.
+set handle [open $::env(MARB_SDC)]
+set constraints [string map {_SS_nldm_ _FF_nldm_} [read $handle]]
+close $handle
+set fast_sdc [file rootname $::env(MARB_OUT)]_fast.sdc
+set handle [open $fast_sdc w]
+puts -nonewline $handle $constraints
+close $handle
+read_sdc $fast_sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(MARB_DONT_USE)
