@@ -957,9 +957,9 @@ patched path may need delay, and the layout's repairs bar that cell.
    * - inverter
      - ``INVx2``
      - 2
-     - 10
+     - 20
      - 6
-     - 5
+     - 16
    * - buffer
      - ``BUFx2``
      - 2
@@ -975,33 +975,33 @@ patched path may need delay, and the layout's repairs bar that cell.
    * - NAND2
      - ``NAND2x1``
      - 2
-     - 12
+     - 14
      - 8
-     - 6
+     - 14
    * - NOR2
      - ``NOR2x1``
      - 2
      - 14
      - 8
-     - 6
+     - 14
    * - AOI22
      - ``AOI22x1``
      - 1
-     - 12
+     - 8
      - 6
-     - 5
+     - 4
    * - OAI22
      - ``OAI22x1``
      - 1
      - 6
      - 4
-     - 5
+     - 6
    * - AO22
      - ``AO22x1``
      - 1
-     - 14
+     - 20
      - 6
-     - 3
+     - 8
    * - scan flop
      - ``SDFHx1``
      - 2
@@ -1019,7 +1019,7 @@ patched path may need delay, and the layout's repairs bar that cell.
      - 1
      - 8
      - 4
-     - 3
+     - 5
 
 The table is kept in ``flow/spare_plan.txt``, which both the script that
 makes the spares and their check read.
@@ -1032,16 +1032,27 @@ needs. A new register field of about 12 bits, with its write enable, reset
 and read term for each bit, takes about 12 flops and 40 to 50 gates (a
 write select, a reset term and a read term per bit, and the address
 decode). A change to one port's pressure compare and flag takes 20 to 25
-gates. Each cluster holds about one and a half times that:
+gates as written, but more once it is mapped onto the few kinds of the
+mix, since a compare or an add remapped onto it needs many inverters. The
+first plan gave each cluster about one and a half times the written
+estimate (34 gates a port). A trial of the
+metal-only ECO on it ran out of spares at the ports, where each port's part
+of the patch took 36 to 40 cells, 10 to 13 of them inverters and 6 to 12
+NAND2. The six port clusters stand in one area beside the hub, so the
+overflow spread over 60 um of grid groups and the trial missed setup by
+936 ps. The clusters were therefore enlarged, with inverters and AO22 at
+the share that a remapped compare or add takes:
 
 * The configuration cluster, at the registers under ``u_cfg.u_regs``, has
-  16 flops and 76 gates.
+  16 flops and 90 gates. The configuration part of the trial's patch took
+  68 cells once its read terms joined the read data at the cut points.
 * The hub cluster, at the request queues and the arbiter, has 8 flops and
   44 gates.
 * Each port's cluster, at the ``pressure`` and ``prio`` registers of its
-  ``u_port_*``, has 4 flops and 34 gates. Two new bits of a port's
-  configuration can sit there on spare flops, which saves two long nets
-  from the configuration registers.
+  ``u_port_*``, has 4 flops and 66 gates, about one and a half times the
+  largest port patch of the trial. Two new bits of a port's configuration
+  can sit there on spare flops, which saves two long nets from the
+  configuration registers.
 
 Note that the placer puts every port's ``pressure`` and ``prio`` registers
 near the hub, not at the port's pins, because they feed the arbiter, so
@@ -1076,11 +1087,11 @@ Ties and flops
 ~~~~~~~~~~~~~~
 
 Every input of a spare gate and the D input of every spare flop is tied low,
-through the group's own tie-low cells with at most 30 pins on each. The
+through the group's own tie-low cells with about 30 pins on each. The
 tie-high cells are left free, so that the patch finds both values in every
 group. Every spare must lie within 20 um of a tie-high and a tie-low cell of
-its own group or cluster. The gates, the ties and the tie nets are set dont_touch, which keeps
-them from the repairs.
+its own group or cluster. The gates, the ties and the tie nets are set
+dont_touch, which keeps them from the repairs.
 
 The spare flops are scan flops in the chains. Their clock pins are joined
 to ``clk`` before the tree is built and their scan enables to ``scan_en``,
@@ -1119,7 +1130,7 @@ three. The ECO's own checks run the same check on the ECO's layout against
 the base's (``make eco-spares``), under which every spare must stay where
 and as the base has it.
 
-The spares cost 1,774 cells, 214.7 um2 (0.62 points of utilization over
+The spares cost 1,992 cells, 232.3 um2 (0.67 points of utilization over
 the L) and 218 clock sinks. The layout's figures before and after, and the
 ECO on the revised base, are in the run record runs/spares.rst.
 
