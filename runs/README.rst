@@ -216,3 +216,13 @@ the last whole sign-off of each level in signoff.csv, which
      - 19,824
      - 97,798 (1,774 spares)
      - 2
+   * - spares.rst (revised plan, ``3f894ad``)
+     - GDS with 1,992 spare cells after the merge of main, own checks and the ECO's own checks passed; no sign-off run
+     - +59.3
+     - 0
+     - +8.0
+     - 16
+     - 1,776 (the notch markers)
+     - 19,877
+     - 99,836 (1,992 spares)
+     - 2
