@@ -946,9 +946,11 @@ plan, with its reason.
 Mix
 ~~~
 
-Every group and cluster holds the same kinds of cell, all RVT like most of
-the logic. The kit has no MUX2, so a two-way select is an AO22 with an
-inverter, or an AOI22 or OAI22 where the polarity suits. The hold delay cell
+Every group and cluster holds the same kinds of cell, all LVT. A spare
+takes late logic on a path that no repair will upsize later, so it gets the
+faster threshold, and LVT does not count against the SLVT share. The kit
+has no MUX2, so a two-way select is an AO22 with an inverter, or an AOI22
+or OAI22 where the polarity suits. The hold delay cell
 is there because marb_eco has under 8 ps of hold slack at FF, so a short
 patched path may need delay, and the layout's repairs bar that cell.
 
