@@ -236,7 +236,7 @@ the last whole sign-off of each level in signoff.csv, which
      - 98,965 (2,541 added, 2,173 moved: 4.83%)
      - 2
    * - spares.rst (revised plan, ``3f894ad``)
-     - GDS with 1,992 spare cells after the merge of main, own checks and the ECO's own checks passed; no sign-off run
+     - GDS with 1,992 spare cells after the merge of main, own checks, the ECO's own checks and sign-off's structure and electrical groups passed
      - +59.3
      - 0
      - +8.0

@@ -59,7 +59,9 @@ synthesis netlist and four threads. It gave the release's figures exactly
 is the base after the spare plan's clusters were enlarged (``dbdc728``,
 with the port clusters' tie-low cells raised from 3 to 5 here) and after
 the merge of main, so it also holds the cut points and VERSION cells of
-release 1.1 and the changed clock tree completion. Setup is the flow's
+release 1.1 and the changed clock tree completion. Its spares are RVT
+cells. The plan has since moved every spare to LVT (``30757fd``), which
+changes no cell's size or place, and that base was not run here. Setup is the flow's
 final report at SS, hold its worst at FF, skew the project's own check
 (``make check-skew``) and utilization the floorplan check over the L.
 
@@ -185,6 +187,12 @@ figure differs:
        flops
    * - ``make eqcheck`` (placed netlist of the first plan, spares included)
      - EQUIVALENT
+   * - ``signoff run signoff/marb.toml --only structure`` (final netlist)
+     - PASS, 7 of 7 items; the spares' unconnected outputs and tied inputs
+       need no entry
+   * - ``signoff run signoff/marb.toml --only electrical``
+     - PASS, 13 of 13 items, the tie nets of about 30 pins included
+       (neither Liberty nor the SDC limits fanout)
 
 The ECO on the revised base (``make eco``, then ``make eco-checks``) moved
 845 of the cam2 and cam3 port flops onto 18 of the 22 spare leaves and kept
@@ -201,9 +209,9 @@ the cells changed, skew 60.6 and 37.0 ps, and every spare unmoved.
 Not run
 -------
 
-The sign-off command was not run on either level with spares, so the
-sign-off figures of setup, hold, structure, electrical rules and equivalence
-are still to come from a whole run. The early sign-off run on the first
+The sign-off command was run on the revised plan's base for its structure
+and electrical groups alone, and not on the ECO, so the sign-off figures of
+setup, hold and equivalence are still to come from a whole run. The early sign-off run on the first
 plan's placed DEF passed its placement, exceptions, constrained and sdc
 groups and failed its lock check only because
 ``signoff/marb_meco.limits.toml`` was not yet in the project (it is since
