@@ -185,7 +185,7 @@ figure differs:
    * - ``make check-eco-flops``
      - PASS, 375.7 ps after the capture flops, 442.7 ps into the launch
        flops
-   * - ``make eqcheck`` (placed netlist of the first plan, spares included)
+   * - ``make equivalence`` (placed netlist of the first plan, spares included)
      - EQUIVALENT
    * - ``signoff run signoff/marb.toml --only structure`` (final netlist)
      - PASS, 7 of 7 items; the spares' unconnected outputs and tied inputs
@@ -215,5 +215,5 @@ setup, hold and equivalence are still to come from a whole run. The early sign-o
 plan's placed DEF passed its placement, exceptions, constrained and sdc
 groups and failed its lock check only because
 ``signoff/marb_meco.limits.toml`` was not yet in the project (it is since
-the merge). The ECO's equivalence proof (``make eqcheck-eco``) and the
+the merge). The ECO's equivalence proof and the
 equivalence proof of the revised plan's placed netlist were not run.
