@@ -33,7 +33,8 @@ The 1.1 changes stand here as three patches against them:
    * - ``tb.patch``
      - Priority rounds take each port's level from the model's settled
        flag, and ``+hysteresis`` runs the hysteresis cases after the chosen
-       test.
+       test. The order run also drives a fresh stream against a due backlog
+       on every port, where read hold decides whether the backlog drains.
 
 ``make meco-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
 ``build/meco/src`` and applies the patches without fuzz, so a base file that
@@ -78,3 +79,46 @@ The cases are:
 The four-state check of the control outputs runs on the patched RTL and on
 marb_meco's netlist with ``make check-xprop-meco``, which takes the netlist
 from ``MECO_NETLIST``.
+
+Results
+-------
+
+``signoff run signoff/marb_meco.toml --only lock,design,bench,coverage,mutants``
+at ``cfc1688`` on the patched copy (the layout checks wait for the metal-only
+ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - bench
+     - every run passes
+     - 12 of 12 runs, 14.6 s of simulation in all
+   * - coverage
+     - 90% of lines and branches
+     - 100% of 704 lines, 99.67% of 303 branches (the ring station's
+       wait for an earlier acknowledge to fall is not reached, as in 1.0)
+   * - mutants, all
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control
+     - 14 of 20
+     - 19 of 20
+   * - pressure changes hovering at the threshold
+     - (no bar)
+     - 278 with H = 0, 2 with H = 1 (``FIGURE pressure_changes_h0`` and
+       ``_h1``, dsp0 and cam0 together over 1,500 cycles)
+
+Of the four survivors, 0 and 20 are the request queue's two from release
+1.0, in ``marb_req_queue``, which the patches leave as it is, and
+``make queue-states`` proves them. Survivor 11 inverts the select at the
+read term of ``VERSION`` bit 5, which is tied low in every revision, so it
+reads 0 either way. ``make version-bits`` proves that for every select
+value, and ``make version-bits-bad`` must find the difference on a bit tied
+high. Survivor 108 keeps cam0's reorder buffer from counting the wait of a
+due beat, so cam0 never goes into read hold. It is outside the 1.1 logic and
+still survives the order run's stream against a due backlog on every port,
+because the stream's own gaps let the backlog drain without read hold. A
+test that keeps the stream free of gaps is still needed for it.
