@@ -126,9 +126,12 @@ interface document, section "Resets". Note that a core reset returns every
 configuration register to its reset value, so software must program them
 again afterwards.
 
-The block's constraints hold each reset pin to one period of its own clock,
-from the pin to its synchronizer, without a hold check. The timing models do
-not carry that bound (see Timing models).
+Each reset pin reaches only the asynchronous clears of the two flops of its
+own synchronizer, and in scan mode the bypass. The release is synchronized
+there, so the chip needs no recovery or removal check on the pin. The
+block's constraints hold the path from each pin to its synchronizer to one
+period of its own clock, without a hold check, and the chip bounds its own
+part in the same way (see Resets and test controls at the top).
 
 AXI use
 -------
@@ -301,20 +304,78 @@ that has only its own corner's libraries loaded. The models include the 5%
 OCV and the register files' 10%, so the chip must not derate the marb
 instance again.
 
-Some pins have no arcs. ``scan_en`` and ``scan_mode`` are held by case
-analysis in both modes, and ``dn_arlen[7:3]`` and ``dn_awlen[7:3]`` are
-constant. The model writer leaves out exceptions that name an endpoint, so
-``rst_n`` and ``ring_rst_n`` get plain setup arcs. Their bound comes from the
-block's own constraints (see Resets), and the chip should time them the
-same way at the top.
+``dn_arlen[7:3]`` and ``dn_awlen[7:3]`` are constant and have no arcs.
+``scan_mode`` has none in either mode and ``scan_en`` none in the
+functional models, since the chip holds them constant there. The shift
+models are written with ``scan_en`` left free, where the block's own shift
+constraints hold it at 1, so that they carry its setup and hold arcs
+against both clocks. A shift model therefore also times the functional
+paths, at the shift clock. Each model session stops if its libraries are of
+two corners.
 
 The models have been read back by OpenSTA only. Each arc comes twice, once
 with an ``sdf_cond`` for the early delays, and another reader should be
-checked on that. The hand-off SDC of each mode is the block's own, with the
-base's SDC inlined where the ECO revision's sources it, and it still
-sources the sign-off command's SDC procedures for the reference of the port
-budgets, so a reader needs that file as well. runs/handoff.rst describes the
-models and their read-backs.
+checked on that. runs/handoff.rst describes the models and their
+read-backs.
+
+Resets and test controls at the top
+-----------------------------------
+
+The four pins below are not ordinary synchronous inputs. The chip times
+them with these constraints, written here for an instance ``u_marb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Scan shift mode
+   * - ``rst_n``
+     - ``set_max_delay 1176 -ignore_clock_latency -to [get_pins u_marb/rst_n]``
+       and ``set_false_path -hold -to [get_pins u_marb/rst_n]``
+     - ``set_case_analysis 1``
+   * - ``ring_rst_n``
+     - ``set_max_delay 5000 -ignore_clock_latency -to [get_pins u_marb/ring_rst_n]``
+       and ``set_false_path -hold -to [get_pins u_marb/ring_rst_n]``
+     - ``set_case_analysis 1``
+   * - ``scan_en``
+     - ``set_case_analysis 0``
+     - timed by the models' setup and hold arcs against ``clk`` and
+       ``ring_clk``
+   * - ``scan_mode``
+     - ``set_case_analysis 0``
+     - ``set_case_analysis 1``
+
+In the functional models ``rst_n`` has a setup arc against ``clk`` and
+``ring_rst_n`` one against ``ring_clk``. Each is the recovery check of the
+synchronizer's two flops seen from the pin, counted from the block's clock
+pin like every other arc of the model, so it is negative where the clock
+reaches the synchronizer later than the reset. The ``set_max_delay`` above
+ends on that arc. There is no removal arc, because the block checks no hold
+from its reset pins.
+
+``make handoff`` checks these constraints on each revision's models in a
+small top, in which a flop drives each of ``rst_n``, ``ring_rst_n`` and
+``scan_en`` and a port drives ``scan_mode``. In each mode every one of the
+four pins is either held constant or reaches a check of the model at both
+corners, and none is left unconstrained (runs/handoff.rst gives the arcs).
+A capture cycle, in which ``scan_en`` falls at functional speed, is not
+timed.
+
+Flat timing
+-----------
+
+The block can be timed flat at the chip's top, with its netlist and SPEF
+read under the instance (``read_spef -path``). ``make handoff`` does so for
+each revision at FF in a small top, which has a flop at each end of three
+ports' handshakes and drives ``clk`` through the same buffer that the
+block's constraints take. There the hold slack of each of the 52,380
+register-to-register endpoints inside the block moved by at most 0.1 ps
+against the block timed alone, and the worst stayed +13.6 ps for marb and
++7.9 ps for marb_eco on the hand-off parasitics (runs/handoff.rst). That
+top has no wire of its own on the clock, so a chip whose tree reaches
+``clk`` with another slew has not been tried. marb_eco has the smaller hold
+margin, so its hold is best checked flat in the chip.
 
 Hand-off
 --------
@@ -331,7 +392,8 @@ the parasitics and the models, and each view is read back by another tool.
      - Contents
    * - GDS
      - ``LEVEL.gds``
-     - the merged layout of the block
+     - the merged layout of the block, with nothing over the notch on any
+       layer
    * - LEF
      - ``LEVEL.lef``
      - the abstract, with pins, supply straps and obstructions over the L
@@ -347,8 +409,11 @@ the parasitics and the models, and each view is read back by another tool.
      - ``LEVEL_MODE_CORNER.lib``
      - the four timing models
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode, with the port budgets above
+     - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode at one corner, with the port budgets
+       above. Each stands alone: the port budgets' reference points, the
+       clocks' early and late arrival at one register, are written as
+       numbers measured on that revision's netlist and SPEF.
    * - Database
      - ``LEVEL.odb``, ``LEVEL.def``
      - the routed database and its DEF
@@ -360,10 +425,9 @@ The hand-off also holds the ECO script (eco/marb_eco.tcl) and the sign-off
 configurations of both revisions (signoff/marb.toml and
 signoff/marb_eco.toml).
 
-The merged GDS carries the flow's placement blockages on layer 31/0, which
-is not a layer of the kit, and one of them covers the notch. Leave 31/0 out
-when merging the block into the chip. The abstract's pins carry no antenna
-areas.
+The flow's GDS step takes the placement blockages out of the merged GDS,
+so it carries no layer beyond the kit's. The abstract's pins carry no
+antenna areas.
 
 Rebuilding the views
 --------------------
@@ -388,8 +452,10 @@ commands are listed in tools/README.rst with the tool that runs each step.
      - the views of every level in ``HANDOFF_LEVELS``, which is both
        revisions unless set
    * - ``make handoff-bad``
-     - the read-backs on an abstract that blocks the notch and a fast model
-       with slow delays, and the SDC flattener on a source it cannot
+     - the read-backs on an abstract that blocks the notch, a GDS with a
+       shape in the notch, a fast model with slow delays, a standalone SDC
+       with a reference time 1 ps off and shift models without the
+       ``scan_en`` arcs, and the SDC flattener on a source it cannot
        inline, all of which must fail
    * - ``make signoff``
      - both revisions from an empty build folder to GDS, the project's own

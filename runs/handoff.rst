@@ -19,6 +19,187 @@ marb_eco's views in 15 min 4 s. Both ran beside the two sign-off runs of
 the release on the same machine. The four read-back sessions of the netlist
 in sta take about 110 s each and are most of the time.
 
+Fixes to the release 1.0 views
+------------------------------
+
+Four faults of the release 1.0 views are fixed here, and the models are
+held to one corner a session, as ``signoff help closing`` asks of a
+partition's timing views. The fixes were run as
+``make -k -j3 handoff HANDOFF_THREADS=1`` on a copy of the release build
+(the base and ECO layouts of release1.rst, with only their GDS merged
+again), then ``make handoff`` once more, which had nothing left to do, and
+``make handoff-bad``. The whole hand-off of both revisions took 11 min 35 s
+on three jobs. Every read-back passed for both revisions and both
+``views.sha256`` were written.
+
+**Standalone SDCs.** The hand-off SDCs sourced the sign-off command's SDC
+procedures, which give each port budget a ``-reference_pin``, the register
+whose clock arrival is nearest the mean of all registers. A chip that reads
+the block's SDC may have neither that file nor the register. The hand-off
+now has one SDC for each mode and corner (``LEVEL_MODE_CORNER.sdc``), in
+which the reference points are numbers. For each mode and corner, sta reads
+the hand-off netlist and SPEF with the sourced SDC, lets the procedures
+choose the register and writes its early and late clock arrival
+(``flow/handoff_reference.tcl``). ``flow/flatten_sdc.py`` then writes the
+standalone SDC, with the late arrival added to each ``-max`` input delay
+and taken off each ``-max`` output delay, and the early one for ``-min``.
+That is how sta counts a reference pin: the first try took the early
+arrival for output setup, and 2,426 output endpoints then differed by
+49.9 ps. The timing read-back reads the standalone SDC and compares every
+endpoint that an input reaches and every output (12,194 in the functional
+mode, 12,162 in shift) with the sourced SDC's report::
+
+   Reference clk: u_port_cam3.g_w_entry[5].entry_beat[114]$_DFF_P_/CLK, early 233.0 ps, late 283.0 ps
+   Port timing func ss: 12194 endpoints from inputs or at outputs, standalone SDC within 0.001 ps of the sourced one
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - ``clk`` at SS, early and late (ps)
+     - ``clk`` at FF (ps)
+     - ``ring_clk`` at SS and FF (ps)
+   * - marb, func
+     - 233.0, 283.0
+     - 139.7, 168.1
+     - 80.1, 95.8 and 48.9, 57.6
+   * - marb, shift
+     - 230.1, 281.2
+     - 141.5, 168.1
+     - the same
+   * - marb_eco, func
+     - 232.7, 285.2
+     - 141.8, 167.5
+     - the same
+   * - marb_eco, shift
+     - 231.1, 282.3
+     - 142.6, 169.0
+     - the same
+
+The register chosen differs between modes and corners, since each session
+chooses its own. The project's constraints in ``constraints/`` still
+source the procedures, because the flow and sign-off read them on a layout
+whose tree changes.
+
+**Placement blockages in the GDS.** The flow's KLayout merge wrote the
+DEF's placement blockages on 31/0, one of them over the notch from
+(108, 108). ``flow/remove_blockages.py`` now runs right after the merge in
+the base's and the ECO's GDS rules. It finds the layer by its shapes (the
+union of the DEF's placement blockages), deletes it, and fails on any other
+layer that the kit does not name. It reads the written file back and
+compares it with the layout in memory, and prints the shape count of every
+layer. Only 31/0 changed, in both revisions, so the base's GDS that sign-off
+reads is otherwise the same::
+
+   GDS: 30/0 375187 shapes before, 375187 after
+   GDS: 31/0 14 shapes before, 0 after
+   PASS gds: removed 31/0, every other layer unchanged (46 layers, 264 cells)
+
+The ECO's GDS had 13 blockages on 31/0, also removed. The GDS read-back
+(``flow/handoff_gds.py``) now fails on any shape or label in the notch on
+any layer, of the kit or not. On the release 1.0 hand-off GDS it gave
+``FAIL gds: 31/0 covers 11898.4 um2 of the notch``.
+
+**Resets and test controls.** In the netlist ``rst_n`` and ``ring_rst_n``
+reach only the asynchronous clears (``RESETN``) of their synchronizers' two
+flops, about 99 ps and 91 ps from the pin at SS, and the scan bypass, which
+case analysis closes in both modes. A reset's release is synchronized
+there, so no recovery or removal check is owed at the chip. The models'
+setup arc on each reset is that synchronizer's recovery check seen from
+the pin, and they have no hold arc. The integration notes now give the
+chip's constraints for the four pins in each mode, and
+``flow/handoff_interface_check.tcl`` applies them with each mode's two
+models in a small top. The shift models are written with ``scan_en``
+free, so that it has arcs. From marb's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, mode
+     - Arcs at SS
+     - Arcs at FF
+   * - ``rst_n``, func
+     - setup -131.8 ps from ``clk``
+     - setup -94.6 ps
+   * - ``ring_rst_n``, func
+     - setup -5.4 ps from ``ring_clk``
+     - setup -10.5 ps
+   * - ``scan_en``, shift
+     - setup 594.7 and 543.8 ps, hold -82.1 and -70.3 ps from ``clk``;
+       setup 560.3 and 555.1 ps, hold -357.1 and -336.5 ps from ``ring_clk``
+     - setup 322.9 and 321.9 ps, hold -46.7 and -45.4 ps; setup 303.4 and
+       321.5 ps, hold -197.6 and -198.0 ps
+   * - ``scan_en`` and ``scan_mode``, func; ``rst_n``, ``ring_rst_n`` and
+       ``scan_mode``, shift
+     - held, no path
+     - held, no path
+
+marb_eco's arcs are within 4 ps of these. Both resets' paths from the top's
+flops reach the arcs with the stated ``set_max_delay`` (slack 1,221.5 ps
+for ``rst_n`` at SS), and no path from the four pins is left unconstrained.
+The clock-to-output range of the shift models did not change with
+``scan_en`` free (216.1 to 662.4 ps at SS for marb).
+
+**Flat timing.** README.rst said that flat timing at a chip's top reads hold
+inside a block 4 to 6 ps worse than the block alone, a figure from no run of
+this project. ``flow/handoff_flat.tcl`` now times each revision at FF twice
+on the hand-off netlist and FF SPEF: alone with its standalone SDC, and
+flat in a small top (``read_spef -path u_block``) with a flop at each end of
+the dsp0 AR, cam0 AW and dn R/AR handshakes, the same clocks, derates,
+uncertainty, case analysis and crossing bounds, and ``clk`` driven by the
+block's driving cell. It compares the hold slack of every
+register-to-register endpoint inside the block::
+
+   Flat against alone: 52380 endpoints, worst hold 13.6 ps flat and 13.6 ps alone, endpoint slack changed by -0.1 to 0.0 ps (u_port_cam1.b_valid_q$_DFFE_PP_/D at the low end)
+   Flat against alone: 52380 endpoints, worst hold 7.9 ps flat and 7.9 ps alone, endpoint slack changed by -0.1 to 0.0 ps (u_port_cam1.b_valid_q$_DFFE_PP_/D at the low end)
+
+The first line is marb's, the second marb_eco's. The small top has no wire
+of its own, so a chip clock tree with another slew at ``clk`` is not
+covered.
+
+**One corner per session.** ``flow/handoff_timing.tcl`` already ran each
+model in a session with one corner's libraries, and the model read-back
+fails a fast model that carries slow delays. The script now also stops if
+its libraries name two corners or the session holds more than one scene.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 hand-off
+     - This run
+   * - SDC
+     - one per mode, sources the sign-off command's procedures
+     - one per mode and corner, standalone, port timing within 0.001 ps of
+       the sourced SDC at 12,194 and 12,162 endpoints
+   * - GDS over the notch
+     - 31/0, 11,898.4 um2
+     - nothing on any of 46 layers
+   * - ``rst_n``, ``ring_rst_n``
+     - plain setup arcs, no stated constraints
+     - the same arcs, stated constraints checked with the models
+   * - ``scan_en``
+     - no arcs
+     - setup and hold arcs in the shift models
+   * - Flat hold
+     - "4 to 6 ps worse", from no run
+     - within 0.1 ps of the block alone, both revisions
+
+``make handoff-bad`` fails each read-back on its bad input, now also::
+
+   FAIL gds: 30/0 covers 100.0 um2 of the notch
+   FAIL interface: scan_en has no setup arc from clk in the shift models
+   FAIL standalone SDC: 6045 endpoints differ, {max_delay/setup clk u_rob_cam1.stage[1][71]$_DFFE_PP_/D: 1360.860 1286.481 74.380 against 1360.860 1287.481 73.380} ...
+
+The first comes from a copy of the GDS with an M3 box in the notch
+(``tests/cases/gds_notch_shape.py``), the second from the functional
+models read as shift models, the third from a standalone SDC whose ``clk``
+late arrival is 1 ps too large.
+
+Not run: sign-off on the GDS without 31/0 (the layer-by-layer comparison
+stands in for it), another reader of the models, and the standalone SDC at a
+top. The run record below is that of the release 1.0 hand-off.
+
 Views
 -----
 
@@ -213,21 +394,14 @@ Open
 
 - No OVERLAP layer, as above. The integration notes must say that the notch
   lies inside marb's bounding box and is free on every layer.
-- The merged GDS carries the flow's placement blockages on 31/0, a number
-  that KLayout gave them and not a layer of the kit. One of them covers the
-  notch from (108, 108), so a GDS merge at the top takes it along. The fix
-  belongs to the flow's GDS step.
 - The register file cell (fakeregfile_128x64) is empty in the GDS, as in the
   flow's own.
-- The model writer leaves out exceptions with ``-to``, so ``rst_n`` and
-  ``ring_rst_n`` get plain setup arcs instead of the SDC's bound of one
-  period.
-- ``scan_en`` and ``scan_mode`` have no arcs in either model, since both
-  modes hold them by case analysis. ``dn_arlen[7:3]`` and ``dn_awlen[7:3]``
-  are constant and have none either.
 - Each model arc comes twice, the early delays in the group with an
   ``sdf_cond``. sta times both, so setup sees the later and hold the
   earlier. Another reader of the models has not been tried.
+- ``dn_arlen[7:3]`` and ``dn_awlen[7:3]`` are constant and have no arcs.
+  A capture cycle, in which ``scan_en`` falls at functional speed, is not
+  timed.
 - The unannotated drivers are unused carry outputs (CON) of adders, 28 in
   each revision, and outputs that drive no load at all: the clock leaf
   buffer ``clkbuf_leaf_103_clk`` in both revisions, and in marb_eco the
@@ -239,7 +413,9 @@ Open
   sign-off command times them. The shift slack above covers the rest.
 - In the functional mode sta lists ``rst_n`` and ``ring_rst_n`` as inputs
   without an input delay. They are bounded by ``set_max_delay`` only.
-- The hand-off SDCs source the sign-off command's SDC procedures
-  (``/opt/signoff/sdc.tcl``) for the port budgets' reference registers, so
-  a reader needs that file too.
+- The flat run's top has no clock wire of its own.
 - The pins carry no antenna areas.
+
+Closed by the fixes above: the placement blockages on 31/0, the sourced
+procedures in the hand-off SDCs, and the missing reset constraints and
+``scan_en`` arcs.
