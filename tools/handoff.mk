@@ -1,7 +1,8 @@
 # Hand-off views of each level, included by the Makefile
 # laypnr writes the abstract, the netlist, the parasitics and the timing
 # models from the level's routed database, one session for each corner and
-# mode. openroad, sta and KLayout then read every view back.
+# mode. sta measures the port budgets' reference points for the standalone
+# SDCs, and openroad, sta and KLayout then read every view back.
 
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
