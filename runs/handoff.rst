@@ -196,8 +196,10 @@ The first comes from a copy of the GDS with an M3 box in the notch
 models read as shift models, the third from a standalone SDC whose ``clk``
 late arrival is 1 ps too large.
 
-Not run: sign-off on the GDS without 31/0 (the layer-by-layer comparison
-stands in for it), another reader of the models, and the standalone SDC at a
+Sign-off's ``lvs`` group, which first holds the GDS to the database, was
+run alone on both new GDS files (``signoff run ... --only lvs``) and passed
+7 of 7 items for marb and for marb_eco. Not run: sign-off's ``drc`` on
+them, another reader of the models, and the standalone SDC at a chip's
 top. The run record below is that of the release 1.0 hand-off.
 
 Views
