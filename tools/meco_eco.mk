@@ -36,12 +36,24 @@ $(MECO_SYNTH)/marb.v: $(MECO_SRC)/applied tools/synth.tcl constraints/marb_func.
 	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(MECO_SYNTH) constraints/marb_func.sdc \
 		$(MECO_RTL_FILES) > $(MECO_SYNTH)/synth.log 2>&1 || (tail -30 $(MECO_SYNTH)/synth.log; exit 1)
 
+# Outputs of marb_eco on paths of under 100 ps of setup slack, which the
+# patch may not load
+$(MECO_PATCH)/critical.txt: $(ECO_ODB) eco/meco_timing.tcl constraints/marb_func_eco.sdc
+	@mkdir -p $(MECO_PATCH)
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_BASE_ODB=$(ECO_ODB) MARB_SDC=constraints/marb_func_eco.sdc \
+		FLOW_HOME=$(FLOW_HOME) MARB_SLACK_OUT=$@.tmp MARB_SLACK_LIMIT=100 \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit eco/meco_timing.tcl > $(MECO_PATCH)/critical.log 2>&1 \
+		|| (tail -20 $(MECO_PATCH)/critical.log; exit 1)
+	@grep "^meco timing" $(MECO_PATCH)/critical.log
+	mv $@.tmp $@
+
 # The logic that differs from marb_eco's routed netlist at the cut points
-# and registers, as a module of its own
-$(MECO_PATCH)/patch.v $(MECO_PATCH)/bindings.json: $(ECO_NETLIST) $(MECO_SYNTH)/marb.v eco/meco_patch.py $(CELL_MODELS)
+# and registers, as a module of its own for each group
+$(MECO_PATCH)/patch.v $(MECO_PATCH)/bindings.json: $(ECO_NETLIST) $(MECO_SYNTH)/marb.v eco/meco_patch.py $(CELL_MODELS) \
+		$(MECO_PATCH)/critical.txt
 	@mkdir -p $(MECO_PATCH)
 	$(PYTHON) eco/meco_patch.py difference --models $(MECO_MODELS) --base $(ECO_NETLIST) \
-		--patched $(MECO_SYNTH)/marb.v --out $(MECO_PATCH)
+		--patched $(MECO_SYNTH)/marb.v --critical $(MECO_PATCH)/critical.txt --out $(MECO_PATCH)
 
 # The base's arrival and required times where each group joins it
 $(MECO_PATCH)/timing: $(MECO_PATCH)/patch.v $(ECO_ODB) eco/meco_timing.tcl constraints/marb_func_eco.sdc
