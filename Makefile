@@ -1,5 +1,5 @@
 # Orchha-MARB
-.PHONY: all ci ci-signoff signoff signoff-quick
+.PHONY: all ci ci-signoff ci-signoff-meco early-signoff-levels signoff signoff-quick
 
 all: place
 
@@ -20,6 +20,16 @@ ci:
 
 ci-signoff:
 	$(SIGNOFF) run signoff/marb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The same for marb_meco, on the patched copy of the RTL, model and bench
+ci-signoff-meco: $(MECO_SRC)/applied
+	$(SIGNOFF) run signoff/marb_meco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_meco
+
+# Early sign-off of the two revisions, which CI does not place, on their
+# synthesized netlists
+early-signoff-levels: $(SYNTH_DIR)/marb.v $(MECO_SYNTH)/marb.v
+	$(SIGNOFF) run signoff/marb_eco.toml --early $(SYNTH_DIR)/marb.v
+	$(SIGNOFF) run signoff/marb_meco.toml --early $(MECO_SYNTH)/marb.v
 
 # Sign-off of every level: the flow from an empty build folder to GDS and
 # the top-level ECO on it, then marb with the project's own checks and every

@@ -6,9 +6,11 @@ cd "$(dirname "$0")/.."
 
 steps=(
     ci-signoff
+    ci-signoff-meco
     ci-checks
     equivalence
     early-signoff
+    early-signoff-levels
     check-floorplan
     check-floorplan-bad
     check-xprop
