@@ -97,10 +97,15 @@ $(MECO_ODB): $(ECO_ODB) $(MECO_PATCH)/commands.txt eco/marb_meco.tcl constraints
 
 $(MECO_DEF) $(MECO_NETLIST): $(MECO_ODB)
 
-# The GDS, merged as the base's and the ECO's
-$(MECO_GDS): $(MECO_ODB)
+# The GDS, merged as the base's and the ECO's, and without the placement
+# blockages
+$(MECO_GDS): $(MECO_ODB) flow/remove_blockages.py
 	@mkdir -p $(MECO_WORK)/logs/asap7/marb/meco $(MECO_WORK)/reports/asap7/marb/meco
 	$(MECO_ORFS) do-gds > $(MECO_BUILD)/gds.log 2>&1 || (tail -20 $(MECO_BUILD)/gds.log; exit 1)
+	$(PYTHON) flow/remove_blockages.py $(MECO_RESULTS)/6_1_merged.gds $(MECO_DEF) \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ > $(MECO_BUILD)/remove_blockages.log 2>&1 \
+		|| (rm -f $@; tail -5 $(MECO_BUILD)/remove_blockages.log; exit 1)
+	@tail -1 $(MECO_BUILD)/remove_blockages.log
 
 # Own checks of marb_meco
 # Skew in both modes at both corners, the downstream margin at 588 ps, every
