@@ -746,7 +746,8 @@ def record_change(args):
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[1:4]))
-    frozen = [layer for layer in layers if re.search(r"M8|M9|V7|V8", layer)]
+    # The DEF names a via by the two metals that it joins (VIA78 is V7).
+    frozen = [layer for layer in layers if re.search(r"M8|M9|V7|V8|VIA78|VIA89|VIA9", layer)]
     if frozen:
         print("FAIL: the change touches %s" % ", ".join(sorted(frozen)))
         return 1
