@@ -3,6 +3,7 @@
 # models from the level's routed database, one session for each corner and
 # mode. sta measures the port budgets' reference points for the standalone
 # SDCs, and openroad, sta and KLayout then read every view back.
+# eco/meco_patch.py records the layers that the metal-only revision changes.
 
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
@@ -27,10 +28,10 @@ handoff_cells_ff = $(filter %_SEQ_RVT_FF_nldm_220123.lib %_INVBUF_RVT_FF_nldm_22
 
 # Levels
 # Each level names its design, its routed database, DEF and GDS, and the
-# SDC of each mode. The ECO revision takes its database from the ECO's own
-# rules. These names are read when a rule runs (second expansion), so they
-# may be set after this file is included.
-HANDOFF_LEVELS ?= marb marb_eco
+# SDC of each mode. The two revisions take their databases from their own
+# ECO rules. These names are read when a rule runs (second expansion), so
+# they may be set after this file is included.
+HANDOFF_LEVELS ?= marb marb_eco marb_meco
 
 marb_DESIGN := marb
 marb_ODB := $(FINAL_ODB)
@@ -45,6 +46,16 @@ marb_eco_DEF ?= $(ECO_DEF)
 marb_eco_GDS ?= $(ECO_GDS)
 marb_eco_SDC_func ?= constraints/marb_func_eco.sdc
 marb_eco_SDC_shift ?= constraints/marb_shift.sdc
+
+# The metal-only revision keeps marb_eco's constraints, and its views add
+# the record of the layers that it changed.
+marb_meco_DESIGN ?= marb
+marb_meco_ODB ?= $(MECO_ODB)
+marb_meco_DEF ?= $(MECO_DEF)
+marb_meco_GDS ?= $(MECO_GDS)
+marb_meco_SDC_func ?= constraints/marb_func_eco.sdc
+marb_meco_SDC_shift ?= constraints/marb_shift.sdc
+marb_meco_EXTRA_VIEWS := marb_meco_change.txt
 
 .SECONDEXPANSION:
 .PHONY: handoff handoff-bad
@@ -220,7 +231,8 @@ $(HANDOFF_DIR)/$(1)/logs/hold_flat.pass: $(HANDOFF_DIR)/$(1)/work/hold_alone.txt
 # Checksums and sizes of the views, once every read-back has passed
 $(1)_VIEWS := $(1).gds $(1).lef $(1).v $(1).odb $(1).def \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc $(1)_$(mode)_$(corner).lib))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc $(1)_$(mode)_$(corner).lib)) \
+	$$($(1)_EXTRA_VIEWS)
 $(1)_CHECKS := layout_check gds_check hold_flat $(foreach mode,$(HANDOFF_MODES),model_check_$(mode) \
 	interface_check_$(mode) $(foreach corner,$(HANDOFF_CORNERS),timing_check_$(mode)_$(corner)))
 
@@ -229,18 +241,33 @@ $(HANDOFF_DIR)/$(1)/views.sha256: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_VIEW
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $$($(1)_VIEWS) > views.sha256 && ls -l $$($(1)_VIEWS)
 endef
 
-$(foreach level,marb marb_eco,$(eval $(call handoff_level,$(level))))
+$(foreach level,marb marb_eco marb_meco,$(eval $(call handoff_level,$(level))))
+
+# Nets routed again and segments changed by layer from marb_eco's DEF to
+# marb_meco's, with the spares used. The record fails on a change to V7 to M9.
+MECO_CHANGE := $(HANDOFF_DIR)/marb_meco/marb_meco_change.txt
+
+$(MECO_CHANGE): $(HANDOFF_DIR)/marb_eco/marb_eco.def $(HANDOFF_DIR)/marb_meco/marb_meco.def \
+		$$(MECO_PATCH)/commands.txt eco/meco_patch.py
+	$(PYTHON) eco/meco_patch.py record --base-def $(HANDOFF_DIR)/marb_eco/marb_eco.def \
+		--def $(HANDOFF_DIR)/marb_meco/marb_meco.def --record $(MECO_PATCH)/spares_used.csv \
+		--out $@.tmp > $(HANDOFF_DIR)/marb_meco/logs/change.log 2>&1 \
+		|| (cat $(HANDOFF_DIR)/marb_meco/logs/change.log; rm -f $@.tmp; exit 1)
+	@cat $(HANDOFF_DIR)/marb_meco/logs/change.log
+	mv $@.tmp $@
 
 # The read-backs must fail on a notch that the abstract blocks, a GDS with a
 # shape in the notch, a fast model that carries the slow corner's delays, a
 # standalone SDC whose reference time is 1 ps off and shift models without
-# the scan_en arcs (the functional ones), and the SDC flattener on a source
-# from its own folder that it cannot inline.
+# the scan_en arcs (the functional ones), the SDC flattener on a source
+# from its own folder that it cannot inline, and the record of the
+# metal-only change on a DEF with one V6 via of a signal net made a V7 via.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 
 handoff-bad: $(HANDOFF_DIR)/marb/marb.lef $(HANDOFF_DIR)/marb/marb.def $(HANDOFF_DIR)/marb/marb_func_ss.lib \
 		$(HANDOFF_DIR)/marb/marb.gds $(HANDOFF_DIR)/marb/work/reference_func_ss.txt \
-		$(HANDOFF_DIR)/marb/work/ports_func_ss.rpt $(HANDOFF_DIR)/marb/marb_func_ff.lib
+		$(HANDOFF_DIR)/marb/work/ports_func_ss.rpt $(HANDOFF_DIR)/marb/marb_func_ff.lib \
+		$(HANDOFF_DIR)/marb_eco/marb_eco.def $(HANDOFF_DIR)/marb_meco/marb_meco.def $$(MECO_PATCH)/commands.txt
 	@mkdir -p $(HANDOFF_BAD)
 	sed 's/^  OBS$$/  OBS\n    LAYER M3 ;\n      RECT 150.000 150.000 160.000 160.000 ;/' \
 		$(HANDOFF_DIR)/marb/marb.lef > $(HANDOFF_BAD)/notch_blocked.lef
@@ -282,3 +309,10 @@ handoff-bad: $(HANDOFF_DIR)/marb/marb.lef $(HANDOFF_DIR)/marb/marb.def $(HANDOFF
 		2> $(HANDOFF_BAD)/flatten.log; then \
 		echo "the SDC flattener passed a source that it did not inline"; exit 1; fi
 	@cat $(HANDOFF_BAD)/flatten.log
+	awk '/^NETS /{ nets = 1 } nets && !done && / VIA67$$/ { sub(/ VIA67$$/, " VIA78"); done = 1 } { print }' \
+		$(HANDOFF_DIR)/marb_meco/marb_meco.def > $(HANDOFF_BAD)/meco_v7.def
+	@if $(PYTHON) eco/meco_patch.py record --base-def $(HANDOFF_DIR)/marb_eco/marb_eco.def \
+		--def $(HANDOFF_BAD)/meco_v7.def --record $(MECO_PATCH)/spares_used.csv \
+		--out $(HANDOFF_BAD)/meco_change.txt > $(HANDOFF_BAD)/meco_change.log 2>&1; then \
+		echo "the record of the metal-only change passed a V7 via"; exit 1; fi
+	@grep -h "^FAIL" $(HANDOFF_BAD)/meco_change.log
