@@ -1,19 +1,98 @@
 Orchha-MARB integration notes
 =============================
 
-Orchha-MARB is delivered as a hard block, ``marb``, in two revisions. The
+Orchha-MARB is delivered as a hard block, ``marb``, in three revisions. The
 base revision (``marb``) has its downstream port on the south edge, for a NoC
 router placed right next to it. The ECO revision (``marb_eco``) is for the
 floorplan in which the ISP moves north and pushes the router away. It moves
 cam2 and cam3 to the north edge west of the notch and leaves the downstream
-port half of the period outside the block. The RTL, the register file
-placement, the power grid and the clock tree are the same in both. Both
-abstracts name the macro ``marb``, so a chip takes exactly one of them.
+port half of the period outside the block. The metal-only revision
+(``marb_meco``) is ``marb_eco`` with hysteresis on every port's pressure
+flag, made by changing only wires and vias. The register file placement,
+the power grid and the clock tree are the same in all three. Every
+abstract names the macro ``marb``, so a chip takes exactly one of them.
 
 The signals, register map, ring frames and reset behaviour are given in the
 Orchha-MARB interface document, and the design in the Orchha-MARB
 specification. The figures of the latest runs and the open items are kept in
 README.rst and in runs/, not here.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Made from
+     - Pins
+     - Downstream budget
+     - ``VERSION``
+   * - ``marb``
+     - the RTL, by the whole flow
+     - base pin map
+     - 470 ps
+     - ``0x0100``
+   * - ``marb_eco``
+     - ``marb``'s routed database, by the top-level ECO
+     - cam2 and cam3 on the north edge
+     - 588 ps
+     - ``0x0100``
+   * - ``marb_meco``
+     - ``marb_eco``'s routed database, by a metal-only change
+     - as ``marb_eco``
+     - 588 ps
+     - ``0x0101``
+
+Release 1.1 is built on a revised base, which adds spare cells, cut points
+where a later change can join the logic, and ``VERSION`` bits that a change
+in metal can tie the other way. The revised base keeps release 1.0's
+function, and ``marb`` and ``marb_eco`` are built on it again and proved
+equivalent to the 1.0 RTL. Their release 1.1 databases and views replace
+those of release 1.0 in the hand-off. Views of the two releases must not
+be mixed, because the cells, the scan chains and the timing differ.
+
+``marb_meco`` adds pressure hysteresis, a new field ``PRESSURE[6:5]`` of
+every port, with which a port stays under pressure until its fill level is
+more than H levels back on the safe side of the threshold. The interface
+document gives the rule and the register (sections "Priority and pressure"
+and "Configuration registers"). In ``marb`` and ``marb_eco`` the field reads
+0 and ignores writes, so the same software runs on every revision and can
+read ``VERSION`` to find out whether hysteresis is there. ``marb`` and
+``marb_eco`` both read ``0x0100``, since they differ only in their pin map.
+
+The metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``marb_meco`` differs from ``marb_eco`` in signal wires and vias alone. No
+cell is added, removed, moved or resized, and the pins, the outline, the
+clock tree and the supply grid are ``marb_eco``'s. The new logic is built
+from spare cells that the base already holds, and ``VERSION`` bit 0 is
+moved from its tie-low cell to its tie-high cell.
+
+``make handoff`` compares the routed DEFs of the two revisions and writes
+the result with the views (``marb_meco_change.txt``). In the hand-off run
+(runs/handoff.rst) the change routed 431 signal nets again, with changed
+segments on M1 to M7 and changed vias from V1 to V6 (``VIA12`` to
+``VIA67`` in the DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Changed by ``marb_meco``
+   * - wells, implants, active, gate, local interconnect and V0 (inside
+       the cells)
+     - no
+   * - M1 to M7, V1 to V6
+     - yes
+   * - V7, M8, V8, M9 (the supply mesh and the supply pins)
+     - no
+
+A chip that has taped out with ``marb_eco`` therefore takes ``marb_meco``
+by new masks of M1 to M7 and V1 to V6 only. The record fails if any
+segment or via of V7 to M9 changes. Another metal-only revision will
+change its own set of layers, which its record gives.
 
 Outline
 -------
@@ -76,10 +155,11 @@ micrometre. The exact places come with each revision's LEF and DEF.
        (109.6) in the middle
      - as in the base
 
-Both revisions have 3,176 signal pins, and ``VDD`` and ``VSS`` on their M9
-straps. A slave port has 444 pins, fill level included. The ECO keeps the
-base's pin order, so the west edge read from south to north becomes the north
-edge read from west to east, with cam2 first.
+``marb_meco`` has exactly ``marb_eco``'s pins. Every revision has 3,176
+signal pins, and ``VDD`` and ``VSS`` on their M9 straps. A slave port has
+444 pins, fill level included. The ECO keeps the base's pin order, so the
+west edge read from south to north becomes the north edge read from west to
+east, with cam2 first.
 
 Clocks
 ------
@@ -104,7 +184,7 @@ Every AXI signal and every fill level is synchronous to ``clk``, and every
 ring pin to ``ring_clk``. The only crossing between the two clocks is inside
 the block, so the chip needs no relation between them. The constraints take
 35 ps of setup and 8 ps of hold uncertainty on both, and the core skew inside
-the block is at most 80 ps in both revisions.
+the block is at most 80 ps in every revision.
 
 Resets
 ------
@@ -230,10 +310,14 @@ Scan
 Every flop but those of the reset synchronizers is a scan flop, in 17
 chains. The chains are stitched by location after global placement and
 stitched again along the clock leaves once the clock tree stands, so that
-most links join two flops on one leaf and need no hold buffer. Each chain keeps its flops through the second stitch, which gives
-1,662 or 1,663 flops on each ``clk`` chain and 43 on the ``ring_clk`` chain
-(runs/hold_repair.rst). The order within a chain comes only with each
-revision's netlist. The ECO keeps every flop in its place in its chain.
+most links join two flops on one leaf and need no hold buffer. Each chain
+keeps its flops through the second stitch. In release 1.1 that gives 1,675
+or 1,676 flops on each ``clk`` chain, spare flops included, and 43 on the
+``ring_clk`` chain (1,662 or 1,663 and 43 in release 1.0). The order within
+a chain comes only with each revision's netlist. Both ECOs keep every flop
+in its place in its chain, but the logic between the flops differs, so
+test patterns must be made from the netlist of the revision that the chip
+takes.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1
 and both resets held high. With ``scan_mode`` at 1 the reset pins act
@@ -293,6 +377,33 @@ workload's activity plus the specification's 2.0 mW. Timing through the
 register files and the power they draw are therefore estimates, in the
 block's own figures and in its timing models alike. The register file has no
 layout of its own, so its cell is empty in the GDS.
+
+Spare cells
+-----------
+
+Release 1.1's base holds 1,992 spare cells for later metal-only changes: a
+small group about every 20 um over the L, and larger clusters at the
+configuration registers, the hub and each port's pressure logic. They are
+ordinary cells of the kit, named ``spare_*``, as follows:
+
+* 1,550 gates (LVT inverters, buffers, hold delay cells, NAND2, NOR2,
+  AOI22, OAI22 and AO22) with every input tied low;
+* 218 scan flops, clocked by ``clk`` from ungated leaves and placed in the
+  scan chains, with D tied low;
+* 224 tie-high and tie-low cells, a few in each group.
+
+Until a change uses them, the spares are unused logic. Their outputs drive
+nothing but the scan chain, so they do not change the function or the
+timing at the ports. A chip tool that reads the netlist (flat timing,
+power, test) must keep them, because a later revision will rely on them.
+The gates and ties are dont_touch in the block's own database for the
+same reason. A spare flop shifts like any other flop and captures 0.
+
+``marb_meco`` uses 259 of the 1,768 spare gates and flops, among them
+twelve flops for the new H fields, and leaves 1,509 free. A spare flop that
+a change uses keeps its place in its scan chain. Another metal-only change
+may use the free spares. The chip then takes new metal masks, as above, and
+new netlist, SPEF and timing models, while the abstract stays the same.
 
 Timing models
 -------------
@@ -421,9 +532,16 @@ the parasitics and the models, and each view is read back by another tool.
      - ``views.sha256``
      - written only once every read-back has passed
 
-The hand-off also holds the ECO script (eco/marb_eco.tcl) and the sign-off
-configurations of both revisions (signoff/marb.toml and
-signoff/marb_eco.toml).
+For ``marb_meco`` the hand-off also holds the record of the metal-only
+change, ``marb_meco_change.txt``, generated by ``eco/meco_patch.py record``
+from the routed DEFs of ``marb_eco`` and ``marb_meco``. It gives the nets
+routed again, the segments changed on each layer and the spares used and
+left in each group.
+
+The hand-off also holds both ECO scripts (eco/marb_eco.tcl, and
+eco/marb_meco.tcl with the patches in eco/marb_meco/) and the sign-off
+configurations of the three revisions (signoff/marb.toml,
+signoff/marb_eco.toml and signoff/marb_meco.toml).
 
 The flow's GDS step takes the placement blockages out of the merged GDS,
 so it carries no layer beyond the kit's. The abstract's pins carry no
@@ -446,25 +564,31 @@ commands are listed in tools/README.rst with the tool that runs each step.
    * - ``make eco``
      - the ECO script on the routed base and the ECO's merged GDS, in
        ``build/eco``, building the base first if needed
-   * - ``make handoff-marb``, ``make handoff-marb_eco``
-     - the views of one revision. The second runs the ECO first if needed.
+   * - ``make meco``
+     - the metal-only change on ``marb_eco``'s routed database and its
+       merged GDS, in ``build/meco``, building ``marb_eco`` first if needed
+   * - ``make handoff-marb``, ``make handoff-marb_eco``,
+       ``make handoff-marb_meco``
+     - the views of one revision. The second runs the ECO first if needed,
+       and the third the metal-only change.
    * - ``make handoff``
-     - the views of every level in ``HANDOFF_LEVELS``, which is both
+     - the views of every level in ``HANDOFF_LEVELS``, which is all three
        revisions unless set
    * - ``make handoff-bad``
      - the read-backs on an abstract that blocks the notch, a GDS with a
        shape in the notch, a fast model with slow delays, a standalone SDC
        with a reference time 1 ps off and shift models without the
-       ``scan_en`` arcs, and the SDC flattener on a source it cannot
-       inline, all of which must fail
+       ``scan_en`` arcs, the SDC flattener on a source it cannot inline,
+       and the record of the metal-only change on a DEF with a V7 via,
+       all of which must fail
    * - ``make signoff``
-     - both revisions from an empty build folder to GDS, the project's own
-       checks, the equivalence proof of the ECO and the sign-off of
-       ``marb`` and ``marb_eco``, with the figures recorded in
-       runs/signoff.csv
+     - every revision from an empty build folder to GDS, the project's own
+       checks, the equivalence proofs of both ECOs and the sign-off of
+       ``marb``, ``marb_eco`` and ``marb_meco``, with the figures recorded
+       in runs/signoff.csv
    * - ``make release``
-     - ``make signoff``, then the sign-off of ``marb`` and of ``marb_eco``
-       again under the release bars, under which any open item fails
+     - ``make signoff``, then the sign-off of every revision again under
+       the release bars, under which any open item fails
 
 ``make signoff`` does not write the hand-off views, so ``make handoff`` is
 run after it on the same databases. A view is signed off only once
