@@ -245,3 +245,13 @@ the last whole sign-off of each level in signoff.csv, which
      - 19,877
      - 99,836 (1,992 spares)
      - 2
+   * - handoff.rst (release 1.1, ``7b1f77b`` layouts)
+     - hand-off views of marb, marb_eco and marb_meco, every read-back passed
+     - +56.8, +10.2 and +10.1 (hand-off netlist and SPEF)
+     - 
+     - +11.6, +9.2 and +9.2 (hand-off netlist and SPEF)
+     - 
+     - 
+     - 
+     - 99,248, 99,599 and 99,599 (hand-off netlists)
+     - 2

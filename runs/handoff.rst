@@ -1,9 +1,142 @@
-Hand-off views of marb and marb_eco
-===================================
+Hand-off views of marb, marb_eco and marb_meco
+==============================================
 
 ``make handoff`` builds the views that chip integration takes for each
-level, in ``build/handoff/LEVEL``, from the level's routed database. This
-run built both revisions from the layouts of the release run
+level, in ``build/handoff/LEVEL``, from the level's routed database.
+
+Release 1.1
+-----------
+
+This run built the views of the three levels of release 1.1 from the
+layouts of commit ``7b1f77b``: the revised base, the ECO on it and the
+metal-only change on the ECO, made by ``make flow-all``, ``make eco`` and
+``make meco`` and copied with their dates into a build folder of their own.
+The hand-off rules are those of commit ``38ea9e1``, which adds marb_meco as
+a third level with marb_eco's constraints and every read-back of the other
+two. ``time make -j2 handoff FLOW_THREADS=4 HANDOFF_THREADS=1`` wrote every
+view of the three levels in 24 min 0 s, beside the sign-off runs of the
+three levels, and every read-back passed. ``make handoff-bad`` then failed
+each read-back on its bad input, as it must, in 2 min 10 s.
+
+The flow's content stamps held on the copy, so no stage of the flow ran
+again. The ECO and the metal-only change are remade by date, and the
+checkout's files were newer than the copied layouts, so they were given the
+dates of the checkout that built them, which holds the same content. The
+fix to the change record below touches only the record step of
+``eco/meco_patch.py``, so the run took that file as old (``make -o``)
+rather than find and map the patch again.
+
+**marb_meco's GDS.** The metal-only change's GDS rule kept the flow's merge
+as it was, without taking out the placement blockages as the base's and the
+ECO's rules do. The GDS in the copied build also predated its database,
+since it had been merged from an earlier run of the change. The GDS
+read-back fails that file::
+
+   FAIL gds: 31/0 covers 11898.4 um2 of the notch
+
+The rule now runs ``flow/remove_blockages.py`` after the merge, and make
+merged marb_meco's GDS again from the present DEF. The base's GDS, which
+the copied build lacked, was merged as well::
+
+   GDS: 31/0 13 shapes before, 0 after
+   PASS gds: removed 31/0, every other layer unchanged (46 layers, 317 cells)
+   PASS gds: one top cell, an outline with a notch, and no shape in the notch on any of 46 layers
+
+**The change record.** ``eco/meco_patch.py record`` compares the routed
+DEFs of marb_eco and marb_meco and writes the nets routed again, the
+segments changed on each layer and the spares used. ``make handoff`` now
+writes it as ``marb_meco_change.txt`` with the views. It failed on a change
+to the frozen layers only by the names M8, M9, V7 and V8, but the DEF names
+a via by the two metals that it joins. On a copy of marb_meco's DEF with one
+``VIA67`` of a signal net made a ``VIA78``, the record of commit
+``7b1f77b`` printed ``via VIA78 1`` and exited 0. It now also fails on
+``VIA78``, ``VIA89`` and ``VIA9Pad``, and ``make handoff-bad`` gives it that
+copy::
+
+   FAIL: the change touches via VIA78
+
+marb_meco's own record::
+
+   nets routed again: 431
+   segments changed by layer: M1 1986, M2 7406, M3 5485, M4 2573, M5 1734, M6 689, M7 144, via VIA12 1661, via VIA23 3607, via VIA34 1911, via VIA45 887, via VIA56 493, via VIA67 274
+   spares used: 259 of 1768
+
+The change re-spins M1 to M7 and V1 to V6. The three clusters that took most of the
+patch are left with 28 free spares (cfg), 13 (dsp0) and 10 (dsp1). The
+abstracts of marb_eco and marb_meco are the same file byte for byte, and
+the two netlists have the same 99,599 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hand-off netlist and SPEF)
+     - marb
+     - marb_eco
+     - marb_meco
+     - Release 1.0 hand-off, marb and marb_eco
+   * - setup, func SS (ps)
+     - +56.8
+     - +10.2
+     - +10.1
+     - +65.0 and +23.6
+   * - hold, func FF (ps)
+     - +11.6
+     - +9.2
+     - +9.2
+     - +13.6 and +7.9
+   * - setup, shift SS (ps)
+     - +884.5
+     - +884.5
+     - +882.0
+     - +884.8 and +884.8
+   * - flat hold against alone, endpoints inside the block
+     - 52,598, within 0.0 ps
+     - 52,598, within 0.0 ps
+     - 52,610, within 0.0 ps
+     - 52,380, within 0.1 ps
+   * - ``clk`` reference, func SS, early and late (ps)
+     - 236.9, 284.1
+     - 237.2, 285.2
+     - 237.3, 285.3
+     - 233.0, 283.0 and 232.7, 285.2
+   * - clock-to-output arcs, func models, SS (ps)
+     - 259.1 to 748.1
+     - 259.1 to 757.6
+     - 259.3 to 770.3
+     - 216.1 to 797.8 and 216.1 to 798.6
+   * - netlist instances
+     - 99,248
+     - 99,599
+     - 99,599
+     - 98,096 and 98,797
+   * - unannotated drivers
+     - 1,701
+     - 1,701
+     - 1,462
+     - 29 and 30
+
+The 218 more endpoints of the flat run are the spare flops, and marb_meco's
+twelve more are the D pins of the spare flops that now hold the H fields.
+Most of the unannotated drivers are spare gates, whose outputs drive
+nothing until a change uses them. The standalone SDCs timed the ports
+within 0.001 ps of the sourced ones at 12,194 endpoints in the functional
+mode and 12,166 in shift, and within 0.006 ps in shift at SS for marb_eco
+and marb_meco. marb_meco's reset and ``scan_en`` arcs are within 2 ps of
+marb_eco's.
+
+Not run or not passing here: sign-off's ``lvs`` and ``drc`` groups on the
+new GDS files, and a comparison of the marb_eco and marb_meco GDS files
+layer by layer, so the changed layers rest on the DEFs. The equivalence
+proof of marb_meco's netlist against the patched RTL ended inconclusive
+(exit 2, 316 registers without a partner) in the build that this run
+copied, so marb_meco's netlist is not proved equivalent here. The sign-off
+runs of the three levels read their own build, whose marb_meco GDS is the
+older file with 31/0 until ``make meco`` merges it again.
+
+Release 1.0
+-----------
+
+This run built both revisions from the layouts of the release run
 (release1.rst): the base and the ECO that ``make signoff`` built in a clean
 clone of commit ``bcb2a6a`` from an empty build folder, copied into a build
 folder of their own so that the sign-off runs beside it read untouched
