@@ -215,6 +215,7 @@ the last whole sign-off of each level in signoff.csv, which
      - 1,776 (the notch markers)
      - 19,824
      - 97,798 (1,774 spares)
+     - 2
    * - clock_fixes.rst (marb)
      - GDS of 024efc9 from the clock tree stage, sign-off's slack check: passed
      - +97.6
