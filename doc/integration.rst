@@ -480,13 +480,14 @@ The block can be timed flat at the chip's top, with its netlist and SPEF
 read under the instance (``read_spef -path``). ``make handoff`` does so for
 each revision at FF in a small top, which has a flop at each end of three
 ports' handshakes and drives ``clk`` through the same buffer that the
-block's constraints take. There the hold slack of each of the 52,380
-register-to-register endpoints inside the block moved by at most 0.1 ps
-against the block timed alone, and the worst stayed +13.6 ps for marb and
-+7.9 ps for marb_eco on the hand-off parasitics (runs/handoff.rst). That
-top has no wire of its own on the clock, so a chip whose tree reaches
-``clk`` with another slew has not been tried. marb_eco has the smaller hold
-margin, so its hold is best checked flat in the chip.
+block's constraints take. There the hold slack of each of the 52,598
+register-to-register endpoints inside the block (52,610 in marb_meco)
+moved by at most 0.1 ps against the block timed alone, and the worst
+stayed +11.6 ps for marb and +9.2 ps for marb_eco and marb_meco on the
+hand-off parasitics (runs/handoff.rst). That top has no wire of its own on
+the clock, so a chip whose tree reaches ``clk`` with another slew has not
+been tried. marb_eco and marb_meco have the smaller hold margin, so their
+hold is best checked flat in the chip.
 
 Hand-off
 --------
