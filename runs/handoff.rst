@@ -127,8 +127,8 @@ marb_eco's.
 Not run or not passing here: sign-off's ``lvs`` and ``drc`` groups on the
 new GDS files, and a comparison of the marb_eco and marb_meco GDS files
 layer by layer, so the changed layers rest on the DEFs. The equivalence
-proof of marb_meco's netlist against the patched RTL ended inconclusive
-(exit 2, 316 registers without a partner) in the build that this run
+proof of marb_meco's netlist against the patched RTL
+(``make eqcheck-meco``) ended without a proof in the build that this run
 copied, so marb_meco's netlist is not proved equivalent here. The sign-off
 runs of the three levels read their own build, whose marb_meco GDS is the
 older file with 31/0 until ``make meco`` merges it again.
