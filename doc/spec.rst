@@ -946,9 +946,13 @@ plan, with its reason.
 Mix
 ~~~
 
-Every group and cluster holds the same kinds of cell, all LVT. A spare
-takes late logic on a path that no repair will upsize later, so it gets the
-faster threshold, and LVT does not count against the SLVT share. The kit
+Every group and cluster holds the same kinds of cell, all made as LVT. A
+spare takes late logic on a path that no repair will upsize later, so it
+gets the faster threshold, and LVT does not count against the SLVT share.
+The spare flops can't be dont_touch, since the tree builder stops on such a
+flop, so the flow's repairs may size them or swap their threshold like any
+other flop (216 of the 218 end as RVT ``SDFHx1``). A patch takes a spare
+flop as it stands. The kit
 has no MUX2, so a two-way select is an AO22 with an inverter, or an AOI22
 or OAI22 where the polarity suits. The hold delay cell
 is there because marb_eco has under 8 ps of hold slack at FF, so a short
