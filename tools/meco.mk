@@ -24,27 +24,18 @@ $(MECO_SRC)/applied: $(MECO_PATCHES) $(MECO_BASE_FILES) tools/meco.mk
 	touch $@
 
 # Four-state check of marb_meco
-# The same run of tests/xprop_tb.sv as check-xprop, on the patched RTL and on
-# marb_meco's netlist, which the metal-only ECO writes. Another netlist can
-# be named with MECO_NETLIST. The RTL run takes the models of the kit cells
-# that the RTL instantiates, which the netlist run has among its own.
+# The run of check-xprop on the patched RTL and on marb_meco's netlist,
+# which the metal-only ECO writes. Another netlist can be named with
+# MECO_NETLIST.
 MECO_NETLIST ?= $(MECO_BUILD)/orfs/results/asap7/marb/meco/6_final.v
-MECO_XPROP := $(MECO_BUILD)/checks/xprop
-MECO_RTL_CELLS := $(foreach cell,AND2x2 BUFx2 TIEHIx1 TIELOx1,tb/cells/$(cell)_ASAP7_75t_R.v)
 MECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design_meco.json'))['files']))")
 
 .PHONY: check-xprop-meco
 
 check-xprop-meco: $(MECO_SRC)/applied $(CELL_MODELS)
 	$(call need,$(MECO_NETLIST),check-xprop-meco)
-	@rm -rf $(MECO_XPROP) && mkdir -p $(MECO_XPROP)
-	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(MECO_RTL) $(OWN_CELLS) $(MECO_RTL_CELLS) \
-		tests/xprop_tb.sv --top xprop_tb > $(MECO_XPROP)/rtl.log 2>&1
-	$(PYTHON) flow/checks/physical_stubs.py $(MECO_NETLIST) $(MECO_XPROP)/physical.v
-	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(MECO_NETLIST) $(CELL_MODELS) \
-		$(MECO_XPROP)/physical.v $(OWN_CELLS) \
-		tests/xprop_tb.sv --top xprop_tb > $(MECO_XPROP)/netlist.log 2>&1
-	@$(PYTHON) flow/checks/xprop_verdict.py rtl=$(MECO_XPROP)/rtl.log netlist=$(MECO_XPROP)/netlist.log
+	$(MAKE) --no-print-directory check-xprop CHECK_NETLIST=$(MECO_NETLIST) CHECKS_BUILD=$(MECO_BUILD)/checks \
+		CHECK_RTL="$(MECO_RTL)"
 
 # VERSION bit against its surviving mutant
 # The mutant inverts the select at the read term of a bit tied low, which
