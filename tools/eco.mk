@@ -117,15 +117,24 @@ tests/cases/bad_eco.def tests/cases/bad_eco_base.def: tests/cases/bad_eco.py
 
 # Equivalence of a revision's netlist with its RTL, as for the base. $(1) is
 # the netlist, $(2) the RTL files, $(3) the synthesis folder whose stages
-# guide the proof, $(4) the real folder of the proof.
-define equivalence_proof
+# guide the proof, $(4) the real folder of the proof, $(5) the options of
+# tools/eq_ladder.py that name the spare flops of new registers.
+# The ladder's register rows are written over to the netlist's own flops,
+# because eqcheck leaves out a ladder whose rows name flops that the netlist
+# lacks, and then pairs nothing that was renamed.
+define equivalence_inputs
 	rm -rf $(4)
 	mkdir -p $(4)/in
 	$(GATESYN) ref --top marb $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		-o $(4)/in/ref.v --findings $(4)/findings.txt $(2) > $(4)/ref.log 2>&1
 	$(PYTHON) tools/eq_netlist.py $(1) $(4)/in/net.v scan_out
 	cp -r $(3)/stages $(4)/in/stages
+	$(PYTHON) tools/eq_ladder.py $(4)/in/stages/ladder.txt $(4)/in/net.v $(5)
 	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck_job.yaml > $(4)/job.yaml
+endef
+
+define equivalence_proof
+	$(call equivalence_inputs,$(1),$(2),$(3),$(4),$(5))
 	cd $(4) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	@grep -o "Verdict: [A-Z]*" $(4)/run.log
 endef
@@ -135,7 +144,8 @@ ECO_EQ_DIR = $(shell realpath -m build)/eco/eqcheck
 
 eqcheck-eco: $(ECO_BUILD)/eqcheck/equivalent
 
-$(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
+$(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py \
+		tools/eq_ladder.py
 	$(call equivalence_proof,$(ECO_NETLIST),$(RTL_FILES),$(SYNTH_DIR),$(ECO_EQ_DIR))
 	touch $@
 

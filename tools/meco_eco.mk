@@ -107,9 +107,10 @@ $(MECO_GDS): $(MECO_ODB)
 # pin and cell as in marb_eco, scan shift through every chain with the used
 # spare flops in place, unknown control outputs after reset, and the proof
 # against the patched RTL.
-.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco signoff-meco
+.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco eqcheck-meco-bad \
+	signoff-meco
 MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan check-xprop-meco \
-	eqcheck-meco version-bits version-bits-bad
+	eqcheck-meco eqcheck-meco-bad version-bits version-bits-bad
 
 meco-checks: $(MECO_OWN_CHECKS)
 
@@ -139,9 +140,33 @@ MECO_EQ_DIR = $(shell realpath -m build)/meco/eqcheck
 
 eqcheck-meco: $(MECO_BUILD)/eqcheck/equivalent
 
-$(MECO_BUILD)/eqcheck/equivalent: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied tools/eqcheck_job.yaml tools/eq_netlist.py
-	$(call equivalence_proof,$(MECO_NETLIST),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_DIR))
+MECO_EQ_SPARES = --bindings $(MECO_PATCH)/bindings.json --record $(MECO_PATCH)/spares_used.csv
+
+$(MECO_BUILD)/eqcheck/equivalent: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied tools/eqcheck_job.yaml \
+		tools/eq_netlist.py tools/eq_ladder.py $(MECO_PATCH)/bindings.json $(MECO_PATCH)/commands.txt
+	$(call equivalence_proof,$(MECO_NETLIST),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_DIR),$(MECO_EQ_SPARES))
 	touch $@
+
+# The proof must find a difference in marb_meco's netlist with two pins of
+# port dsp0's hold compare traded: the patch cell that reads fill bits 1 and
+# 2 takes each on the other's pin.
+MECO_EQ_BAD_DIR = $(shell realpath -m build)/meco/eqcheck_bad
+MECO_SWAPPED := $(MECO_CHECKS)/meco_swapped.v
+
+eqcheck-meco-bad: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied $(MECO_PATCH)/commands.txt \
+		tools/eq_netlist.py tools/eq_ladder.py tests/cases/swap_pins.py
+	@mkdir -p $(MECO_CHECKS)
+	set -- $$(awk '$$1 == "connect" && $$4 == "pin" && $$5 ~ /^\{u_port_dsp0\.fill_q\[[12]\]\}$$/ \
+		{gsub(/[{}]/, "", $$2); pins[$$2] = pins[$$2] " " $$3; count[$$2]++} \
+		END {for (cell in count) if (count[cell] == 2) {print cell pins[cell]; exit}}' $(MECO_PATCH)/commands.txt); \
+		test $$# -eq 3 || { echo "eqcheck-meco-bad: no patch cell reads both fill bits"; exit 1; }; \
+		$(PYTHON) tests/cases/swap_pins.py $(MECO_NETLIST) $(MECO_SWAPPED) $$1 $$2 $$1 $$3
+	$(call equivalence_inputs,$(MECO_SWAPPED),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_BAD_DIR),$(MECO_EQ_SPARES))
+	@cd $(MECO_EQ_BAD_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -o "Verdict: [A-Z-]*" run.log; \
+		if [ $$status -ne 1 ]; then tail -3 run.log; echo "eqcheck-meco-bad: exit $$status, where a difference must be found"; exit 1; fi
+	@grep "Found difference for" $(MECO_EQ_BAD_DIR)/run.log | sed 's/^.*\[eqcheck\] //'
+	@echo "the proof finds the traded pins, as it should"
 
 # Sign-off of marb_meco: the ECO, its own checks and the proof, then every
 # group of signoff. A check that fails does not stop the others, and the
