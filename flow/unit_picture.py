@@ -14,6 +14,7 @@ SCALE = 4  # pixels per micron
 
 # Units by instance name prefix, first match wins
 UNITS = [
+    ("spare cells", r"^spare_", (0, 0, 0)),
     ("register files", r"u_rob_\w+\.u_sram_\w+\.u_macro$", (60, 60, 60)),
     ("hub", r"(g_queue|u_arbiter|u_rdist)", (220, 40, 40)),
     ("south edge", r"u_dn\.", (40, 90, 230)),
