@@ -17,7 +17,8 @@ $(QUEUE_STATES_BUILD)/queue_states.sby: tests/queue_states/queue_states.sby
 	@mkdir -p $(@D)
 	sed -e 's#@ROOT@#$(CURDIR)#g' -e 's#@MUTANTS@#$(abspath $(QUEUE_STATES_BUILD))/mutants#g' $< > $@
 
-QUEUE_STATES_INPUTS := $(QUEUE_STATES_BUILD)/queue_states.sby tests/queue_states/queue_states.sv
+QUEUE_STATES_INPUTS := $(QUEUE_STATES_BUILD)/queue_states.sby tests/queue_states/queue_states.sv \
+	rtl/marb_port.sv rtl/marb_cut_point.sv
 
 queue-states: $(QUEUE_STATES_INPUTS) $(QUEUE_STATES_SURVIVORS:%=$(QUEUE_STATES_BUILD)/mutants/%.sv)
 	cd $(QUEUE_STATES_BUILD) && timeout 600 $(SBY) -f -j $(QUEUE_STATES_JOBS) queue_states.sby \
