@@ -62,6 +62,113 @@ proc pin_of {name pin} {
     return $iterm
 }
 
+# The copy of a driver's signal nearest a place: the driver's own net or one
+# behind the buffers that the base put on it. The fill levels of cam2 and
+# cam3 come from flops that the top-level ECO moved to the north edge, and
+# the patch reads them beside the hub, so it takes the base's buffered copy
+# there rather than a wire from the edge.
+proc nearest_copy {net x y} {
+    set block [ord::get_db_block]
+    set best $net
+    set best_distance ""
+    set frontier [list $net]
+    set seen [dict create]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach candidate $frontier {
+            if {[dict exists $seen [$candidate getName]]} {
+                continue
+            }
+            dict set seen [$candidate getName] 1
+            foreach iterm [$candidate getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    lassign [$inst getLocation] driver_x driver_y
+                    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $candidate
+                        set best_distance $distance
+                    }
+                } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $best
+}
+
+# A repeater for a net whose copies all stand far from a patch input: a
+# free spare buffer beside the net's load nearest that input, so that the
+# base's long wire gains no more than the buffer's pin. The patch cells
+# never take spare buffers from this list, which leaves out every spare that
+# the commands name.
+set repeater_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set free_buffers {}
+set named [dict create]
+set handle [open $::env(MARB_PATCH_COMMANDS)]
+foreach word [regexp -all -inline {spare_\w+} [read $handle]] {
+    dict set named $word 1
+}
+close $handle
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+        && ![dict exists $named [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend free_buffers $inst
+    }
+}
+set repeaters [dict create]
+
+proc repeated {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) <= $::repeater_reach} {
+                return $net
+            }
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $load_x $load_y]
+        }
+    }
+    if {$nearest eq ""} {
+        return $net
+    }
+    lassign $nearest - load_x load_y
+    if {[dict exists $::repeaters [$net getName]]} {
+        return [dict get $::repeaters [$net getName]]
+    }
+    set best ""
+    foreach buffer $::free_buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $load_x) + abs($buffer_y - $load_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $buffer]
+        }
+    }
+    if {$best eq ""} {
+        error "meco: no free spare buffer to repeat [$net getName]"
+    }
+    set buffer [lindex $best 1]
+    set ::free_buffers [lsearch -all -inline -not -exact $::free_buffers $buffer]
+    set copy [odb::dbNet_create [ord::get_db_block] "meco_repeat_[$buffer getName]"]
+    rewire [$buffer findITerm A] $net
+    rewire [$buffer findITerm Y] $copy
+    dict set ::spares_used [$buffer getName] 1
+    dict set ::repeaters [$net getName] $copy
+    puts [format "meco: %s repeats %s, %.1f um from its nearest load" [$buffer getName] [$net getName] \
+        [expr {[lindex $best 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    return $copy
+}
+
 # The net that a reference of the commands names
 proc net_of {words} {
     set block [ord::get_db_block]
@@ -134,7 +241,12 @@ while {[gets $handle line] >= 0} {
                 error "meco: $name is no spare"
             }
             dict set spares_used $name 1
-            rewire [pin_of $name $pin] [net_of [lrange $line 3 end]]
+            set net [net_of [lrange $line 3 end]]
+            if {$command eq "connect" && [lindex $line 3] eq "pin"} {
+                lassign [$inst getLocation] x y
+                set net [repeated [nearest_copy $net $x $y] $x $y]
+            }
+            rewire [pin_of $name $pin] $net
         }
         target {
             lassign $line - name pin

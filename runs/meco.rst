@@ -60,6 +60,18 @@ was signed off.
      - +6.1 ps
      - the late read data bit now meets its OR at the last gate
 
+Trial 6 came in the first whole sign-off of marb_meco, at ``b5c37ff``:
+every group passed but electrical, with eight pins over the 320 ps slew
+limit at SS (worst ``spare_dsp1_inv_7/A``, 398 ps). The patch read the fill
+levels of cam2 and cam3 at their flops, which the top-level ECO had moved to
+the north edge, so each of those nets gained a wire of about 190 um to the
+hub, and two of them carried scan links of the base too. The ECO script now
+takes the copy of a signal that the base has nearest each patch input, past
+its buffers, which left two pins 1 to 3 ps over; and where every copy stands
+over 50 um from the input, it puts a free spare buffer beside the net's load
+nearest the input and reads the signal from that buffer. Fifteen spare
+buffers became such repeaters (trial 7).
+
 Trial 2 is where the patch did not fit the spares: the port clusters held
 34 cells against the 36 to 40 that each port's part of the patch took on the
 spare mix, with 10 to 13 inverters and 6 to 12 NAND2 where a cluster had 5
