@@ -256,3 +256,93 @@ the last whole sign-off of each level in signoff.csv, which
      - 
      - 99,248, 99,599 and 99,599 (hand-off netlists)
      - 2
+   * - meco.rst (trial 1, ``6e8e5b8``)
+     - metal-only ECO on a trial base, no sign-off
+     - -1,219
+     -
+     -
+     -
+     -
+     -
+     - 360 spares used
+     -
+   * - meco.rst (trial 2, ``6e8e5b8``)
+     - metal-only ECO, read term after its cut point, groups in turns
+     - -936
+     -
+     -
+     -
+     -
+     -
+     - 298 spares used
+     -
+   * - meco.rst (trial 3, ``dbdc728``)
+     - metal-only ECO on the revised spare plan
+     - -422
+     -
+     -
+     -
+     -
+     -
+     - 298 spares used
+     -
+   * - meco.rst (trial 4, ``30757fd``)
+     - metal-only ECO, cells as chains of neighbours
+     - -97
+     -
+     -
+     -
+     -
+     -
+     - 314 spares used
+     -
+   * - meco.rst (trial 5, ``805610c``)
+     - metal-only ECO, LVT spares, groups built to the base's timing
+     - +6.1
+     - 0
+     -
+     -
+     -
+     -
+     - 272 spares used
+     -
+   * - release11.rst (marb, ``b5c37ff``)
+     - GDS, own checks, SIGNOFF PASS, recorded, and PASS under the release bars
+     - +62.8
+     - 0
+     - +12.1
+     -
+     - 0 (sign-off)
+     - 16,456
+     - 99,236 (1,992 spares)
+     - 2
+   * - release11.rst (marb_eco, ``a77cba9``)
+     - GDS, own checks, SIGNOFF PASS, recorded
+     - +17.3
+     - 0
+     - +9.0
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587
+     - 2
+   * - release11.rst (marb_meco, ``a77cba9``)
+     - GDS and own checks passed; sign-off running at this landing
+     -
+     -
+     -
+     -
+     -
+     -
+     - 99,587 (274 spares used)
+     - 2
+   * - meco.rst (trial 6, ``b5c37ff``)
+     - metal-only ECO; sign-off failed electrical, 8 pins over the slew limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - 259 spares used
+     - 2
