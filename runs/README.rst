@@ -327,7 +327,7 @@ the last whole sign-off of each level in signoff.csv, which
      - 99,587
      - 2
    * - release11.rst (marb_meco, ``a77cba9``)
-     - GDS and own checks passed; sign-off running at this landing
+     - GDS and own checks passed; sign-off killed for memory, no whole run yet
      -
      -
      -

@@ -62,10 +62,13 @@ resized and 0 pins changed (the metal-only floorplan check, with its bad
 run failing as it must), scan shift through all 17 chains with the used
 spare flops in place, the four-state run with no unknown control output,
 the equivalence checker's proof EQUIVALENT (its bad copy NOT-EQUIVALENT, as
-it must be), and the VERSION bit proof with its bad run. Its whole
-sign-off run and the release-bar runs of marb_eco and marb_meco were still
-going when this record was written; every group of marb_meco's run that
-had finished had passed, electrical included.
+it must be), and the VERSION bit proof with its bad run. Its sign-off
+run was killed by the kernel's out-of-memory handler after about eight
+minutes (three sign-off runs side by side, marb's under the release bars
+among them), with the groups that had finished (lock, size, design,
+structure, lvs, grid, placement, rtl, crossings, frozen) passing. A new run
+of marb_meco alone and the release-bar run of marb_eco were going when this
+record was written.
 
 Figures of marb, from its recorded run: setup +62.8 ps at SS, hold +12.1 ps
 at FF, drop VDD 1.91% and VSS 1.64%, 105.9 mW, 99,236 placed cells of
