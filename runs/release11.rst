@@ -67,8 +67,13 @@ run was killed by the kernel's out-of-memory handler after about eight
 minutes (three sign-off runs side by side, marb's under the release bars
 among them), with the groups that had finished (lock, size, design,
 structure, lvs, grid, placement, rtl, crossings, frozen) passing. A new run
-of marb_meco alone and the release-bar run of marb_eco were going when this
-record was written.
+of marb_meco alone was going when this record was written.
+
+marb_eco's release-bar run (``make release-marb_eco``) then passed::
+
+   SIGNOFF PASS marb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with all 17 record items matching.
 
 Figures of marb, from its recorded run: setup +62.8 ps at SS, hold +12.1 ps
 at FF, drop VDD 1.91% and VSS 1.64%, 105.9 mW, 99,236 placed cells of
