@@ -327,10 +327,10 @@ the last whole sign-off of each level in signoff.csv, which
      - 99,587
      - 2
    * - release11.rst (marb_meco, ``a77cba9``)
-     - GDS and own checks passed; sign-off killed for memory, no whole run yet
-     -
-     -
-     -
+     - GDS, own checks, SIGNOFF PASS (run alone after the first was killed for memory), recorded
+     - +14.9
+     - 0
+     - +8.2
      -
      -
      -

@@ -66,8 +66,18 @@ it must be), and the VERSION bit proof with its bad run. Its sign-off
 run was killed by the kernel's out-of-memory handler after about eight
 minutes (three sign-off runs side by side, marb's under the release bars
 among them), with the groups that had finished (lock, size, design,
-structure, lvs, grid, placement, rtl, crossings, frozen) passing. A new run
-of marb_meco alone was going when this record was written.
+structure, lvs, grid, placement, rtl, crossings, frozen) passing. marb_meco's sign-off was then run alone on the same build
+(``signoff run signoff/marb_meco.toml -j 6 --record``, 57 minutes)::
+
+   SIGNOFF PASS marb_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and recorded in runs/signoff.csv: setup +14.9 ps at SS, hold +8.2 ps at FF,
+drop VDD 2.01% and VSS 1.64%, 106.3 mW, 13.605 GB/s on the workload, 100%
+lines and 99.67% branches covered, 27 of 30 and 19 of 20 mutants caught,
+equiv against the synthesized patched RTL and rtl against the patched RTL
+passed, and the frozen check found no change to any cell, fill, the clock
+tree, the pins, the outline or V7 to M9. marb_meco has not yet run under
+the release bars.
 
 marb_eco's release-bar run (``make release-marb_eco``) then passed::
 

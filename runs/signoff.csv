@@ -29,3 +29,20 @@ marb_eco,setup_slack_ns,0.017341
 marb_eco,synth_cells,78306
 marb_eco,timed_endpoints,111664
 marb_eco,wire_length_um,913543
+marb_meco,bench_grants_per_cycle,1
+marb_meco,bench_pressure_changes_h0,278
+marb_meco,bench_pressure_changes_h1,2
+marb_meco,bench_rd_gbps,13.605
+marb_meco,cell_area_um2,16516.5
+marb_meco,core_area_um2,46656
+marb_meco,die_area_um2,47593.8
+marb_meco,excepted_endpoints,188
+marb_meco,exceptions,17
+marb_meco,hold_slack_ns,0.008221
+marb_meco,max_delays_ns,6.176
+marb_meco,period_ns,1.176
+marb_meco,power_mw,106.266
+marb_meco,setup_slack_ns,0.014864
+marb_meco,synth_cells,78520
+marb_meco,timed_endpoints,111688
+marb_meco,wire_length_um,917765
