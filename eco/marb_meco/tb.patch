@@ -1,5 +1,5 @@
 diff --git a/tb/marb_tb.sv b/tb/marb_tb.sv
-index cb425d4..6d60b5b 100644
+index cb425d4..c3b2547 100644
 --- a/tb/marb_tb.sv
 +++ b/tb/marb_tb.sv
 @@ -517,6 +517,23 @@ module marb_tb;
@@ -26,50 +26,74 @@ index cb425d4..6d60b5b 100644
    task automatic clocks(int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -976,6 +993,42 @@ module marb_tb;
+@@ -841,6 +858,36 @@ module marb_tb;
+     feeder_done = 1;
+   endtask
  
-   int hold_slots_covered = 0;
- 
-+  // Two reads of ID 2 and fourteen of ID 3 held by the NoC, then released
-+  // with the younger ID 2 read first while a fresh stream of ID 3 goes on.
-+  // The port must go into read hold, and the backlog must drain.
-+  task automatic stream_hold_case(int port);
-+    int issued = model.reads_issued;
-+    int certain = model.ports[port].hold_certain_cycles;
-+    int waited = 0;
-+    noc_ordered(1);
-+    noc.hold(8'hC1);
-+    noc.hold(8'hC2);
-+    noc.hold(8'hC3);
-+    masters[port].read(6'd2, random_address(8'hC1), 8);
-+    masters[port].read(6'd2, random_address(8'hC2), 8);
-+    for (int index = 0; index < 14; index++)
-+      masters[port].read(6'd3, random_address(8'hC3), 8);
-+    wait_reads_issued(issued + 16);
-+    feeder_on = 1;
-+    fork
-+      read_feeder(port, 6'd3, 8'h00, 8);
-+    join_none
-+    clocks(4);
-+    noc.release_tag(8'hC2);
-+    noc.release_tag(8'hC1);
-+    noc.release_tag(8'hC3);
-+    while (model.ports[port].reads_by_id[2].size() > 0 && waited < 3000) begin
++  // Beats of one ID that the port's stream still owes on dn_r: reads queued
++  // at the master, taken by the port, or on dn_ar with beats to come
++  function automatic int stream_beats_ahead(int port, logic [5:0] id);
++    int beats = 0;
++    foreach (masters[port].reads[index])
++      if (masters[port].reads[index].id == id)
++        beats += int'(masters[port].reads[index].len) + 1;
++    foreach (model.ports[port].ar_waiting[index])
++      if (model.ports[port].ar_waiting[index].id == id)
++        beats += model.ports[port].ar_waiting[index].beats();
++    foreach (model.ports[port].active[index])
++      if (model.ports[port].active[index].id == id)
++        beats += model.ports[port].active[index].beats() - model.ports[port].active[index].data.size();
++    return beats;
++  endfunction
++
++  // Eight-beat reads of one ID, issued while the port is owed fewer than the
++  // given number of their beats on dn_r. A read takes about ten cycles from
++  // the master to dn_r, so 24 beats ahead keep dn_r busy, and once read hold
++  // stops the grants the stream ends within three reads.
++  task automatic paced_feeder(int port, logic [5:0] id, int ahead);
++    feeder_done = 0;
++    while (feeder_on) begin
++      if (stream_beats_ahead(port, id) < ahead)
++        masters[port].read(id, random_address(8'h00), 8, 4'($urandom));
 +      @(posedge clk);
-+      waited++;
 +    end
-+    if (model.ports[port].reads_by_id[2].size() > 0)
-+      fail($sformatf("%s backlog of ID 2 never drained behind a fresh stream of ID 3", port_name(port)));
-+    if (model.ports[port].hold_certain_cycles == certain)
-+      fail($sformatf("%s backlog of ID 2 never waited the 40 cycles that make read hold certain", port_name(port)));
-+    stop_feeder();
-+    wait_quiet();
++    feeder_done = 1;
 +  endtask
 +
+   task automatic stop_feeder();
+     feeder_on = 0;
+     while (!feeder_done)
+@@ -978,7 +1025,10 @@ module marb_tb;
+ 
    // A fresh stream of ID 3 every cycle while the read of ID 2 in the given
    // slot has a due backlog. A filler holds that slot until the rest are
-   // taken, so the backlog read is the last one granted into it.
-@@ -1057,11 +1110,17 @@ module marb_tb;
+-  // taken, so the backlog read is the last one granted into it.
++  // taken, so the backlog read is the last one granted into it. The two-beat
++  // reads of ID 3 that fill the other slots start the stream, and the paced
++  // feeder carries it on with no gap on dn_r, so only read hold lets the
++  // backlog drain.
+   task automatic hold_case(int port, int backlog_slot);
+     int first_slot = (backlog_slot == 0) ? 1 : 0;
+     int issued;
+@@ -997,7 +1047,7 @@ module marb_tb;
+       else if (slot == first_slot)
+         masters[port].read(6'd2, random_address(8'hC1), 8);
+       else
+-        masters[port].read(6'd3, random_address(8'hC3), 8);
++        masters[port].read(6'd3, random_address(8'hC3), 2);
+     wait_reads_issued(issued + SLOTS);
+     noc.release_tag(8'hC4);
+     wait_slots_in_use(6'(1) << port, SLOTS - 1);
+@@ -1012,7 +1062,7 @@ module marb_tb;
+ 
+     feeder_on = 1;
+     fork
+-      read_feeder(port, 6'd3, 8'h00, 8);
++      paced_feeder(port, 6'd3, 24);
+     join_none
+     clocks(4);
+     noc.release_tag(8'hC2);
+@@ -1057,11 +1107,17 @@ module marb_tb;
      end
      if (!masters_idle())
        fail("requests not taken while class 0 was stopped");
@@ -90,19 +114,26 @@ index cb425d4..6d60b5b 100644
      model.grant_log.delete();
      model.log_grants = 1;
      ring_write(class_limit_address(0), 16'h00FF);
-@@ -1270,6 +1329,11 @@ module marb_tb;
-       hold_case(3, slot);
-     $display("order: read hold taken with the backlog in %0d of %0d cam1 slots", hold_slots_covered, SLOTS);
+@@ -1264,11 +1320,14 @@ module marb_tb;
+     stop_feeder();
+     wait_quiet();
  
-+    // the fresh stream against a due backlog on every other port, so that
-+    // the read hold of each reorder buffer decides whether the backlog drains
-+    for (int port = 1; port < PORTS; port++)
-+      stream_hold_case(port);
-+
+-    // the same with the backlog read in each slot of cam1
++    // the same with the backlog read in each slot of every port, since any
++    // due backlog beat must bring read hold
+     hold_slots_covered = 0;
+-    for (int slot = 0; slot < SLOTS; slot++)
+-      hold_case(3, slot);
+-    $display("order: read hold taken with the backlog in %0d of %0d cam1 slots", hold_slots_covered, SLOTS);
++    for (int port = 0; port < PORTS; port++)
++      for (int slot = 0; slot < SLOTS; slot++)
++        hold_case(port, slot);
++    $display("order: read hold taken with the backlog in %0d of %0d slots over the six ports", hold_slots_covered,
++             PORTS * SLOTS);
+ 
      // two reads of one ID in every ordered pair of slots
      slot_pairs();
- 
-@@ -2191,6 +2255,289 @@ module marb_tb;
+@@ -2191,6 +2250,289 @@ module marb_tb;
      restore_registers();
    endtask
  
@@ -392,7 +423,7 @@ index cb425d4..6d60b5b 100644
    // Run
  
    initial begin
-@@ -2207,6 +2554,8 @@ module marb_tb;
+@@ -2207,6 +2549,8 @@ module marb_tb;
        "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
        default: watchdog_ns = 80000.0;
      endcase
@@ -401,7 +432,7 @@ index cb425d4..6d60b5b 100644
  
      // Both resets at their minimum lengths. They start high so that each
      // has a falling edge to assert on.
-@@ -2233,6 +2582,8 @@ module marb_tb;
+@@ -2233,6 +2577,8 @@ module marb_tb;
        "ring": test_ring();
        default: fail($sformatf("no test named %s", name));
      endcase
