@@ -33,8 +33,9 @@ The 1.1 changes stand here as three patches against them:
    * - ``tb.patch``
      - Priority rounds take each port's level from the model's settled
        flag, and ``+hysteresis`` runs the hysteresis cases after the chosen
-       test. The order run also drives a fresh stream against a due backlog
-       on every port, where read hold decides whether the backlog drains.
+       test. The order run puts a due backlog in each reorder slot of every
+       port, against a fresh stream that leaves no gap on ``dn_r``, so only
+       read hold lets the backlog drain.
 
 ``make meco-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
 ``build/meco/src`` and applies the patches without fuzz, so a base file that
@@ -76,6 +77,21 @@ The cases are:
   run prints the changes of the reads' QoS as ``FIGURE pressure_changes_h0``
   and ``FIGURE pressure_changes_h1``.
 
+The order run's read-hold case, which release 1.0 runs on cam1's slots
+alone, runs here on all 96 reorder slots of the six ports, because a due
+backlog beat in any slot must bring read hold (interface document, section
+Read return). A short read holds the chosen slot while fifteen others fill
+the rest, so once it is freed the backlog read can only take that slot.
+Two-beat reads of the stream's ID among the fifteen start the fresh stream,
+and the feeder then issues eight-beat reads while fewer than 24 of the
+stream's beats are still owed on ``dn_r``. A read takes about ten cycles
+from the master to ``dn_r``, so the stream has no gap until read hold stops
+its grants, and the backlog drains only in the gap that follows. Once a
+backlog beat has waited 40 cycles, the reference model reports an error for
+any read of that port that is granted while the backlog is still there.
+Each slot takes about 210 cycles, and the sweep about 20,000 cycles of the
+order run.
+
 The four-state check of the control outputs runs on the patched RTL and on
 marb_meco's netlist with ``make check-xprop-meco``, which takes the netlist
 from ``MECO_NETLIST``.
@@ -83,9 +99,9 @@ from ``MECO_NETLIST``.
 Results
 -------
 
-``signoff run signoff/marb_meco.toml --only lock,design,bench,coverage,mutants``
-at ``cfc1688`` on the patched copy (the layout checks wait for the metal-only
-ECO):
+``signoff run signoff/marb_meco.toml --only lock,design,bench,coverage,mutants
+--out build/signoff/m108_mut -j 2`` at ``3400e15``, on the patched copy. The
+layout checks of marb_meco stand in the top-level README.
 
 .. list-table::
    :header-rows: 1
@@ -95,30 +111,40 @@ ECO):
      - Result
    * - bench
      - every run passes
-     - 12 of 12 runs, 14.6 s of simulation in all
+     - 12 of 12 runs, 15.4 s of simulation in all
    * - coverage
      - 90% of lines and branches
-     - 100% of 704 lines, 99.67% of 303 branches (the ring station's
+     - 100% of 709 lines, 99.67% of 305 branches (the ring station's
        wait for an earlier acknowledge to fall is not reached, as in 1.0)
    * - mutants, all
      - 26 of 30
-     - 27 of 30
+     - 27 of 30, and 1 set aside by rule
    * - mutants, control
      - 14 of 20
-     - 19 of 20
+     - 20 of 20
+   * - read hold with the backlog in each reorder slot
+     - (no bar)
+     - 96 of 96 slots over the six ports
    * - pressure changes hovering at the threshold
      - (no bar)
      - 278 with H = 0, 2 with H = 1 (``FIGURE pressure_changes_h0`` and
        ``_h1``, dsp0 and cam0 together over 1,500 cycles)
 
-Of the four survivors, 0 and 20 are the request queue's two from release
+Of the three survivors, 0 and 20 are the request queue's two from release
 1.0, in ``marb_req_queue``, which the patches leave as it is, and
 ``make queue-states`` proves them. Survivor 11 inverts the select at the
 read term of ``VERSION`` bit 5, which is tied low in every revision, so it
 reads 0 either way. ``make version-bits`` proves that for every select
 value, and ``make version-bits-bad`` must find the difference on a bit tied
-high. Survivor 108 keeps cam0's reorder buffer from counting the wait of a
-due beat, so cam0 never goes into read hold. It is outside the 1.1 logic and
-still survives the order run's stream against a due backlog on every port,
-because the stream's own gaps let the backlog drain without read hold. A
-test that keeps the stream free of gaps is still needed for it.
+high.
+
+Mutant 108 sticks the not-picked term of one slot's wait count in cam0's
+reorder buffer at 0 (slot 6, since a mutant changes one bit), so a due
+backlog in that slot never brings read hold, while the other fifteen slots
+still do. The order run's earlier read-hold case on cam0 put the backlog in
+slot 1 only, so it could not see the mutant, though it fails a copy of
+cam0's buffer with the term stuck in every slot. The slot sweep catches the
+mutant in the order run at cam0's slot 6, where a read is granted after the
+backlog has waited 54 cycles. The mutant run's ``mutants/runs/108.log.cmd``
+repeats that run, which then ends in BENCH FAIL, and the same command
+without the mutant's number ends in BENCH PASS.
