@@ -1,5 +1,5 @@
 diff --git a/tb/marb_tb.sv b/tb/marb_tb.sv
-index cb425d4..c3b2547 100644
+index cb425d4..47b188b 100644
 --- a/tb/marb_tb.sv
 +++ b/tb/marb_tb.sv
 @@ -517,6 +517,23 @@ module marb_tb;
@@ -84,7 +84,28 @@ index cb425d4..c3b2547 100644
      wait_reads_issued(issued + SLOTS);
      noc.release_tag(8'hC4);
      wait_slots_in_use(6'(1) << port, SLOTS - 1);
-@@ -1012,7 +1062,7 @@ module marb_tb;
+@@ -1005,14 +1055,25 @@ module marb_tb;
+     issued = model.reads_issued;
+     masters[port].read(6'd2, random_address(8'hC2), 8);
+     wait_reads_issued(issued + 1);
+-    backlog = model.ports[port].slot_read[backlog_slot];
+-    if (backlog == null) begin
+-    end else if (backlog.id == 6'd2)
++
++    // The backlog read is the younger of the port's two reads of ID 2. If
++    // slot allocation changed, it would land elsewhere and the chosen slot
++    // would go untested, so the run fails.
++    backlog = null;
++    if (model.ports[port].reads_by_id[2].size() == 2)
++      backlog = model.ports[port].reads_by_id[2][1];
++    if (backlog == null || backlog.slot < 0)
++      fail($sformatf("%s read hold case for slot %0d: the backlog read of ID 2 was not granted", port_name(port),
++                     backlog_slot));
++    else if (backlog.slot != backlog_slot)
++      fail($sformatf("%s read hold case for slot %0d: the backlog read of ID 2 took slot %0d", port_name(port),
++                     backlog_slot, backlog.slot));
++    else
+       hold_slots_covered++;
  
      feeder_on = 1;
      fork
@@ -93,7 +114,7 @@ index cb425d4..c3b2547 100644
      join_none
      clocks(4);
      noc.release_tag(8'hC2);
-@@ -1057,11 +1107,17 @@ module marb_tb;
+@@ -1057,11 +1118,17 @@ module marb_tb;
      end
      if (!masters_idle())
        fail("requests not taken while class 0 was stopped");
@@ -114,7 +135,7 @@ index cb425d4..c3b2547 100644
      model.grant_log.delete();
      model.log_grants = 1;
      ring_write(class_limit_address(0), 16'h00FF);
-@@ -1264,11 +1320,14 @@ module marb_tb;
+@@ -1264,11 +1331,14 @@ module marb_tb;
      stop_feeder();
      wait_quiet();
  
@@ -133,7 +154,7 @@ index cb425d4..c3b2547 100644
  
      // two reads of one ID in every ordered pair of slots
      slot_pairs();
-@@ -2191,6 +2250,289 @@ module marb_tb;
+@@ -2191,6 +2261,289 @@ module marb_tb;
      restore_registers();
    endtask
  
@@ -423,7 +444,7 @@ index cb425d4..c3b2547 100644
    // Run
  
    initial begin
-@@ -2207,6 +2549,8 @@ module marb_tb;
+@@ -2207,6 +2560,8 @@ module marb_tb;
        "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
        default: watchdog_ns = 80000.0;
      endcase
@@ -432,7 +453,7 @@ index cb425d4..c3b2547 100644
  
      // Both resets at their minimum lengths. They start high so that each
      // has a falling edge to assert on.
-@@ -2233,6 +2577,8 @@ module marb_tb;
+@@ -2233,6 +2588,8 @@ module marb_tb;
        "ring": test_ring();
        default: fail($sformatf("no test named %s", name));
      endcase
