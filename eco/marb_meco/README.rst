@@ -92,6 +92,13 @@ any read of that port that is granted while the backlog is still there.
 Each slot takes about 210 cycles, and the sweep about 20,000 cycles of the
 order run.
 
+Each case checks that the backlog read took the chosen slot. If it landed
+in any other, the case fails the run and names the port, the chosen slot
+and the slot taken. The order run passes only when the sweep covers all 96
+slots, and a change in slot allocation cannot narrow it unnoticed. The check
+is part of the patch, and release 1.0's sweep over cam1's slots still only
+counts them.
+
 The four-state check of the control outputs runs on the patched RTL and on
 marb_meco's netlist with ``make check-xprop-meco``, which takes the netlist
 from ``MECO_NETLIST``.
@@ -99,9 +106,14 @@ from ``MECO_NETLIST``.
 Results
 -------
 
-``signoff run signoff/marb_meco.toml --only lock,design,bench,coverage,mutants
---out build/signoff/m108_mut -j 2`` at ``3400e15``, on the patched copy. The
-layout checks of marb_meco stand in the top-level README.
+The bench figures come from ``signoff run signoff/marb_meco.toml --only
+lock,design,bench --out build/signoff/m108_strict -j 2`` at ``f68164c``, and
+the coverage and mutant figures from ``signoff run signoff/marb_meco.toml
+--only lock,design,bench,coverage,mutants --out build/signoff/m108_mut -j 2``
+at ``3400e15``, both on the patched copy. The bench of ``f68164c`` differs
+from that of ``3400e15`` only by the slot check of the read-hold cases, which
+adds a failure and changes no stimulus, so coverage and mutants were not run
+again. The layout checks of marb_meco stand in the top-level README.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +123,7 @@ layout checks of marb_meco stand in the top-level README.
      - Result
    * - bench
      - every run passes
-     - 12 of 12 runs, 15.4 s of simulation in all
+     - 12 of 12 runs, 14.9 s of simulation in all
    * - coverage
      - 90% of lines and branches
      - 100% of 709 lines, 99.67% of 305 branches (the ring station's
@@ -123,7 +135,7 @@ layout checks of marb_meco stand in the top-level README.
      - 14 of 20
      - 20 of 20
    * - read hold with the backlog in each reorder slot
-     - (no bar)
+     - 96 of 96, else the order run fails
      - 96 of 96 slots over the six ports
    * - pressure changes hovering at the threshold
      - (no bar)
@@ -148,3 +160,20 @@ mutant in the order run at cam0's slot 6, where a read is granted after the
 backlog has waited 54 cycles. The mutant run's ``mutants/runs/108.log.cmd``
 repeats that run, which then ends in BENCH FAIL, and the same command
 without the mutant's number ends in BENCH PASS.
+
+The slot check was seen to fail once, on a scratch copy of the patched
+bench that was not committed. In that copy the case for cam0's slot 6 put
+its one-beat filler in slot 7 instead of slot 6, so slot 7 was the one
+freed and the backlog read took it. The order run alone
+(``+test=order``) in the simulator, with ``marb`` starting from random
+two-state values as in the sign-off bench, ended in BENCH FAIL with one
+error::
+
+    ERROR cycle 8961: cam0 read hold case for slot 6: the backlog read of ID 2 took slot 7
+    order: read hold taken with the backlog in 95 of 96 slots over the six ports
+    BENCH FAIL 1 errors in order
+
+The same run on the copy that ``make meco-sources`` builds at ``f68164c``
+ended in BENCH PASS with 96 of 96 slots. The same edit made to the bench
+of ``3400e15``, which has no slot check, printed 95 of 96 slots and ended in
+BENCH PASS.
