@@ -72,7 +72,8 @@ moved from its tie-low cell to its tie-high cell.
 
 ``make handoff`` compares the routed DEFs of the two revisions and writes
 the result with the views (``marb_meco_change.txt``). In the hand-off run
-(runs/handoff.rst) the change routed 431 signal nets again, with changed
+of release 1.1's databases (runs/handoff.rst, release run) the change
+routed 449 signal nets again, with changed
 segments on M1 to M7 and changed vias from V1 to V6 (``VIA12`` to
 ``VIA67`` in the DEF):
 
@@ -399,8 +400,9 @@ power, test) must keep them, because a later revision will rely on them.
 The gates and ties are dont_touch in the block's own database for the
 same reason. A spare flop shifts like any other flop and captures 0.
 
-``marb_meco`` uses 259 of the 1,768 spare gates and flops, among them
-twelve flops for the new H fields, and leaves 1,509 free. A spare flop that
+``marb_meco`` uses 259 of the 1,768 spare gates and flops for its logic,
+among them twelve flops for the new H fields, and 15 spare buffers as
+repeaters on long patch nets, and leaves 1,494 free. A spare flop that
 a change uses keeps its place in its scan chain. Another metal-only change
 may use the free spares. The chip then takes new metal masks, as above, and
 new netlist, SPEF and timing models, while the abstract stays the same.

@@ -336,6 +336,36 @@ the last whole sign-off of each level in signoff.csv, which
      -
      - 99,587 (274 spares used)
      - 2
+   * - release11.rst (release run, marb, ``06378e4``)
+     - GDS, own checks, SIGNOFF PASS, recorded, and PASS under the release bars
+     - +62.8
+     - 0
+     - +12.1
+     -
+     - 0 (sign-off)
+     - 16,456
+     - 99,236 (1,992 spares)
+     - 2
+   * - release11.rst (release run, marb_eco, ``06378e4``)
+     - GDS, own checks, SIGNOFF PASS, recorded, and PASS under the release bars
+     - +17.3
+     - 0
+     - +9.0
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587
+     - 2
+   * - release11.rst (release run, marb_meco, ``06378e4``)
+     - GDS, own checks, SIGNOFF PASS, recorded, and PASS under the release bars
+     - +14.9
+     - 0
+     - +8.2
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587 (274 spares used)
+     - 2
    * - meco.rst (trial 6, ``b5c37ff``)
      - metal-only ECO; sign-off failed electrical, 8 pins over the slew limit
      -

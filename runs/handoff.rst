@@ -4,8 +4,98 @@ Hand-off views of marb, marb_eco and marb_meco
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
 
-Release 1.1
------------
+Release 1.1, release run
+------------------------
+
+The views of release 1.1 come from the databases of its release run
+(release11.rst, section Release run, ``06378e4``). Once that run had ended,
+its build folder's base, ECO and metal-only builds were copied with their
+dates into a clean clone of ``06378e4``, whose checked-out files were dated
+before the copy. The flow's content stamps held, so no stage of the flow,
+the ECO or the metal-only change ran again. ``time make -j2 handoff
+FLOW_THREADS=4 HANDOFF_THREADS=1`` wrote every view of the three levels
+in 24 min 27 s, beside the release run's last sign-off run, and every
+read-back passed. ``make handoff-bad`` then failed each read-back on its
+bad input, as it must, in 2 min 9 s.
+
+marb_meco's change record from these databases::
+
+   nets routed again: 449
+   segments changed by layer: M1 2064, M2 7693, M3 5677, M4 2584, M5 1650, M6 581, M7 112, via VIA12 1724, via VIA23 3723, via VIA34 1965, via VIA45 878, via VIA56 462, via VIA67 215
+   spares used: 259 of 1768
+
+The record counts the spares that the patch is mapped onto, out of the
+1,768 spare gates and flops (the 224 tie cells left out); the 15 spare
+buffers that serve as repeaters come on top, as the metal-only ECO's log
+gives them (274 spares used in all). The change re-spins M1 to M7 and V1 to V6. The clusters that
+took most of the patch are left with 28 free spares (cfg), 13 (dsp0) and
+10 (dsp1). The abstracts of marb_eco and marb_meco are the same file byte
+for byte, and the two netlists have the same 99,599 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hand-off netlist and SPEF)
+     - marb
+     - marb_eco
+     - marb_meco
+   * - setup, func SS (ps)
+     - +56.8
+     - +10.2
+     - +9.2
+   * - hold, func FF (ps)
+     - +11.6
+     - +9.2
+     - +9.2
+   * - setup, shift SS (ps)
+     - +884.5
+     - +884.5
+     - +881.6
+   * - hold, shift FF (ps)
+     - +14.1
+     - +8.2
+     - +9.2
+   * - flat hold against alone, endpoints inside the block
+     - 52,598, within 0.0 ps
+     - 52,598, within 0.0 ps
+     - 52,610, within 0.0 ps
+   * - ``clk`` reference, func SS, early and late (ps)
+     - 236.9, 284.1
+     - 237.2, 285.2
+     - 236.4, 286.3
+   * - clock-to-output arcs, func models, SS (ps)
+     - 259.1 to 748.1
+     - 259.1 to 757.6
+     - 259.3 to 758.0
+   * - clock-to-output arcs, func models, FF (ps)
+     - 137.7 to 404.0
+     - 137.7 to 410.3
+     - 137.8 to 410.5
+   * - netlist instances
+     - 99,248
+     - 99,599
+     - 99,599
+   * - unannotated drivers
+     - 1,701
+     - 1,701
+     - 1,447
+
+These are OpenSTA's figures on the hand-off netlist and SPEF with the
+standalone SDCs, not sign-off's (release11.rst gives sign-off's). The
+standalone SDCs timed the ports within 0.001 ps of the sourced ones at
+12,194 endpoints in the functional mode and 12,166 in shift, and within
+0.006 ps in shift at SS for one level. Every model's clock-to-output arcs
+are faster at FF than at SS, each corner's model written in a session of
+its own. The equivalence checker's proof of marb_meco's netlist
+(``make eqcheck-meco``) ran in the release run and gave EQUIVALENT.
+
+Not run here: sign-off's ``lvs`` and ``drc`` groups on these GDS files
+(the release run's sign-off read the same layouts' GDS), and a comparison
+of the marb_eco and marb_meco GDS files layer by layer, so the changed
+layers rest on the DEFs.
+
+Release 1.1, before the release run
+-----------------------------------
 
 This run built the views of the three levels of release 1.1 from the
 layouts of commit ``7b1f77b``: the revised base, the ECO on it and the
