@@ -1,5 +1,6 @@
 # Orchha-MARB, the specification's limits for the level marb_eco, the ECO
-# revision of marb: the same limits as the base
+# revision of marb: the base's limits with the downstream port at 50% of the
+# period
 
 kind = "block"
 kit = "asap7"
@@ -47,11 +48,12 @@ modes = ["func"]
 input_ns = [0.0, 0.529]
 output_ns = [0.0, 0.529]
 
+# the downstream budget after the ECO: 50% of the period
 [[timing.port]]
 name = ["dn_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 
 [[timing.port]]
 name = ["ring_*"]
