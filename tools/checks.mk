@@ -9,15 +9,15 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS ?= 4
 
-CHECKS_BUILD := build/checks
-CHECK_DEF_DIR ?= build/flow/def
+CHECKS_BUILD ?= build/checks
+CHECK_DEF_DIR ?= $(DEF_DIR)
 
 # The routed database once it is built, else the placed one
 CHECK_STAGE ?= $(if $(wildcard $(CHECK_DEF_DIR)/6_final.def),6_final,3_6_place_repair_timing)
 CHECK_NETLIST ?= $(CHECK_DEF_DIR)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(CHECK_DEF_DIR)/$(CHECK_STAGE).def
 
-CHECK_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 OWN_CELLS := tb/cells/ICGx1_ASAP7_75t_R.v tb/cells/fakeregfile_128x64.v
 # Standard cells that the RTL itself instantiates, for simulations of the RTL
 RTL_CELLS := tb/cells/AND2x2_ASAP7_75t_R.v tb/cells/BUFx2_ASAP7_75t_R.v \
@@ -89,40 +89,42 @@ check-scan-bad: $(CELL_MODELS)
 	@echo "check-scan-bad: PASS"
 
 # Unknown control outputs after reset, in four states, on the RTL and on the
-# netlist of the flow with scan_en at 0
+# netlist of the flow with scan_en at 0, at the core clock of the level's
+# design file
 XPROP := $(CHECKS_BUILD)/xprop
 
 check-xprop: $(CELL_MODELS)
 	$(call need,$(CHECK_NETLIST),check-xprop)
 	@rm -rf $(XPROP) && mkdir -p $(XPROP)
 	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(CHECK_RTL) $(OWN_CELLS) $(RTL_CELLS) \
-		tests/xprop_tb.sv --top xprop_tb > $(XPROP)/rtl.log 2>&1
+		tests/xprop_tb.sv --top xprop_tb +period_ns=$(BENCH_PERIOD_NS) > $(XPROP)/rtl.log 2>&1
 	$(PYTHON) flow/checks/physical_stubs.py $(CHECK_NETLIST) $(XPROP)/physical.v
 	-timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) -I tests $(CHECK_NETLIST) $(CELL_MODELS) \
 		$(XPROP)/physical.v $(OWN_CELLS) \
-		tests/xprop_tb.sv --top xprop_tb > $(XPROP)/netlist.log 2>&1
+		tests/xprop_tb.sv --top xprop_tb +period_ns=$(BENCH_PERIOD_NS) > $(XPROP)/netlist.log 2>&1
 	@$(PYTHON) flow/checks/xprop_verdict.py rtl=$(XPROP)/rtl.log netlist=$(XPROP)/netlist.log
 
 # SLVT share of the cells
 check-slvt:
 	@$(PYTHON) flow/checks/slvt_share.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --limit 28
 
-# The testbench's both_resets run from random two-state starts of marb
+# The testbench's both_resets run from random two-state starts of marb, each
+# seed also setting the ring clock's phase
 RANDOM_START_SEEDS ?= 1 2 3
 RANDOM_START := $(CHECKS_BUILD)/random_start
-BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_INC := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['inc']))")
-BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['files']))")
+BENCH_INC := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['inc']))")
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
 
 check-random-start:
 	@rm -rf $(RANDOM_START) && mkdir -p $(RANDOM_START)
-	@test -n "$(BENCH_FILES)" || (echo "check-random-start: design.json lists no bench files"; \
+	@test -n "$(BENCH_FILES)" || (echo "check-random-start: $(DESIGN_FILE) lists no bench files"; \
 		echo "check-random-start: FAIL"; exit 1)
 	@failed=0; for seed in $(RANDOM_START_SEEDS); do \
 		timeout 300 $(POPPY) sim --threads $(CHECK_THREADS) $(addprefix -I ,$(BENCH_INC)) \
 			$(CHECK_RTL) $(filter-out $(BENCH_FILES),$(OWN_CELLS)) $(BENCH_FILES) \
 			--top marb_tb --two-state=random:$$seed --two-state-module marb \
-			+test=both_resets +period_ns=$(BENCH_PERIOD_NS) > $(RANDOM_START)/seed_$$seed.log 2>&1; \
+			+test=both_resets +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $(RANDOM_START)/seed_$$seed.log 2>&1; \
 		status=$$?; last=$$(grep -E "BENCH (PASS|FAIL)" $(RANDOM_START)/seed_$$seed.log | tail -1); \
 		echo "check-random-start: seed $$seed: exit $$status, $${last:-no verdict}"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] \
@@ -148,7 +150,8 @@ hold-census:
 	@for mode in func shift; do for corner in slow fast; do \
 		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
 		log=$(HOLD_DIR)/census_$${mode}_$$corner.log; \
-		MARB_ODB=$(HOLD_RESULTS)/6_final.odb MARB_LIBS="$$libs" MARB_SDC=constraints/marb_$$mode.sdc \
+		sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+		MARB_ODB=$(HOLD_RESULTS)/6_final.odb MARB_LIBS="$$libs" MARB_SDC=$$sdc \
 			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 			MARB_STAGE_NAMES="$(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_DIR)/$(stage).names)" \
 			$(LAYPNR) -threads $(CHECK_THREADS) -exit flow/checks/hold_census.tcl > $$log 2>&1 \

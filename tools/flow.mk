@@ -10,17 +10,25 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 FLOW_THREADS ?= 8
 
-FLOW_BUILD := build/flow
+# The level that this make builds: marb unless tools/marb_1g.mk, included
+# before this file, has named another's folder, settings and constraints.
+FLOW_BUILD ?= build/flow
+FLOW_CONFIG ?= flow/config.mk
+FUNC_SDC ?= constraints/marb_func.sdc
+ECO_FUNC_SDC ?= constraints/marb_func_eco.sdc
+SHIFT_SDC ?= constraints/marb_shift.sdc
+DESIGN_FILE ?= design.json
+SIGNOFF_TOML ?= signoff/marb.toml
 SYNTH_DIR := $(FLOW_BUILD)/synth
 ORFS_WORK := $(CURDIR)/$(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/marb/base
 DEF_DIR := $(FLOW_BUILD)/def
 CHECK_DIR := $(FLOW_BUILD)/checks
 
-# RTL in compile order: design.json's list once it exists, else the package
-# first and every other unit after it.
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# RTL in compile order: the design file's list once it exists, else the
+# package first and every other unit after it.
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 else
 RTL_FILES := rtl/marb_pkg.sv $(filter-out rtl/marb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -30,15 +38,15 @@ endif
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
-FLOORPLAN_INPUTS := flow/config.mk flow/footprint.tcl flow/keep_cells.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/pins_clear.tcl flow/scan_swap.tcl constraints/marb_func.sdc \
-	constraints/marb_func_eco.sdc
+FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(LEVEL_CONFIG_BASE) flow/footprint.tcl flow/keep_cells.tcl flow/pins.tcl \
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins_clear.tcl flow/scan_swap.tcl $(FUNC_SDC) \
+	$(ECO_FUNC_SDC) $(LEVEL_SDC_BASE)
 
 .PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks eqcheck early-signoff \
 	check-floorplan check-floorplan-bad timing-reports flow-clean
@@ -58,7 +66,7 @@ $(STAMP_DIR)/$(1).sum: $(2) content-check
 endef
 stamp = $(STAMP_DIR)/$(1).sum
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/marb_func.sdc))
+$(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(LEVEL_SDC_BASE)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,global-place,flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/scan_enable_tree.tcl flow/cts_finish.tcl flow/port_flops.tcl flow/scan_restitch.tcl))
@@ -71,7 +79,7 @@ synth: $(SYNTH_DIR)/marb.v
 
 $(SYNTH_DIR)/marb.v: $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/marb_func.sdc \
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) \
 		$(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
@@ -87,8 +95,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/marb.v $(call stamp,floorplan)
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	cp $(SYNTH_DIR)/marb.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/marb_func.sdc $(ORFS_RESULTS)/marb_func.sdc
-	cp constraints/marb_func_eco.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/$(notdir $(FUNC_SDC))
+	cp $(ECO_FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # Global placement, then the scan chains
@@ -198,12 +206,12 @@ timing-reports: $(REPORT_DIR)/place_func.rpt $(REPORT_DIR)/place_eco.rpt
 
 $(REPORT_DIR)/place_func.rpt: $(ORFS_RESULTS)/3_6_place_repair_timing.odb flow/report_timing.tcl
 	@mkdir -p $(REPORT_DIR)
-	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $@ 2>&1
 
 $(REPORT_DIR)/place_eco.rpt: $(ORFS_RESULTS)/3_6_place_repair_timing.odb flow/report_timing.tcl
 	@mkdir -p $(REPORT_DIR)
-	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $@ 2>&1
 
 # Continuous integration: the flow through placement, then its checks
@@ -215,7 +223,7 @@ ci-flow: ci-checks eqcheck early-signoff check-floorplan check-floorplan-bad
 # Names that match nothing show as warnings while the SDC is read.
 ci-checks: $(PLACED_DEF)
 	@mkdir -p $(CHECK_DIR)
-	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(PLACED) MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(PLACED) MARB_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ci_checks.tcl > $(CHECK_DIR)/ci_checks.log 2>&1 \
 		|| (grep "CI" $(CHECK_DIR)/ci_checks.log; exit 1)
 	@awk '/^CI: reading/ {on = 1; next} /^CI: read / {on = 0} on && /WARNING|Warning/ {print; bad = 1} \
@@ -248,7 +256,7 @@ $(FLOW_BUILD)/eqcheck/equivalent: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck_job.y
 	touch $@
 
 early-signoff: $(PLACED_DEF)
-	$(SIGNOFF) run signoff/marb.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_TOML) --early $(PLACED_DEF)
 
 check-floorplan: $(DEF_DIR)/2_floorplan.def $(PLACED_DEF)
 	$(PYTHON) flow/check_floorplan.py floorplan $(DEF_DIR)/2_floorplan.def
@@ -287,8 +295,9 @@ check-skew: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
+		sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 		log=$(CHECK_DIR)/skew_$${mode}_$$corner.log; \
-		MARB_LIBS="$$libs" MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_$$mode.sdc \
+		MARB_LIBS="$$libs" MARB_ODB=$(FINAL_ODB) MARB_SDC=$$sdc \
 			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 			$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_skew.tcl > $$log 2>&1 || status=1; \
 		grep -h "clock pins\|clock skew" $$log || echo "FAIL clock skew $$mode $$corner: no result, see $$log"; \
@@ -296,8 +305,8 @@ check-skew: $(FINAL_ODB)
 
 check-eco-ports: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
-	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
-		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(CHECK_DIR)/eco_ports.log 2>&1; \
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+		MARB_DN_BUDGET=$(ECO_DN_BUDGET) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(CHECK_DIR)/eco_ports.log 2>&1; \
 		status=$$?; grep -h "downstream" $(CHECK_DIR)/eco_ports.log || echo "FAIL downstream margin: no result"; \
 		exit $$status
 
@@ -305,9 +314,11 @@ check-eco-ports: $(FINAL_ODB)
 # the specification keeps at 150 ps or more for the ECO's longer wires. The
 # bad run asks for more than the period, which no layout has, and must fail.
 ECO_FLOP_SLACK ?= 150
+# The ECO's downstream budget, 50% of the level's period, as its SDC sets it
+ECO_DN_BUDGET ?= 588
 check-eco-flops: $(FINAL_ODB)
 	@mkdir -p $(CHECK_DIR)
-	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=constraints/marb_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(FINAL_ODB) MARB_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		MARB_MIN_SLACK=$(ECO_FLOP_SLACK) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_port_flops.tcl > $(CHECK_DIR)/eco_flops.log 2>&1; \
 		status=$$?; grep -h "port flops" $(CHECK_DIR)/eco_flops.log || echo "FAIL port flops: no result"; \
