@@ -3,6 +3,11 @@
 
 all: place
 
+# LEVEL=marb_1g builds the 1.0 GHz speed grade in a folder of its own; the
+# 1g-* targets below set it.
+ifeq ($(LEVEL),marb_1g)
+include tools/marb_1g.mk
+endif
 include tools/flow.mk
 -include model/model.mk
 include tools/checks.mk
@@ -76,3 +81,34 @@ release-marb_meco:
 # Timing and electrical rules alone, between layouts
 signoff-quick:
 	$(SIGNOFF) run signoff/marb.toml --only slack,electrical --out build/signoff/quick
+
+# marb_1g, the 1.0 GHz speed grade of the base
+# It is built and signed off on its own, and stays out of make signoff and
+# make release until it passes sign-off. make 1g-TARGET runs a target of the
+# flow or of the checks for marb_1g (1g-synth, 1g-place, 1g-flow-all,
+# 1g-check-skew, and so on).
+.PHONY: signoff-1g signoff-1g-levels early-signoff-1g
+MARB_1G = $(MAKE) --no-print-directory LEVEL=marb_1g
+OWN_CHECKS_1G := $(OWN_CHECKS) check-random-start
+
+1g-%:
+	$(MARB_1G) $*
+
+# The flow from an empty folder of its own to GDS, then the level's own
+# checks and every group of signoff, recorded
+signoff-1g:
+	rm -rf build/marb_1g
+	$(MARB_1G) flow-all
+	$(MARB_1G) signoff-1g-levels
+
+signoff-1g-levels:
+	@status=0; for check in $(OWN_CHECKS_1G); do \
+		$(MARB_1G) $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/marb_1g.toml $(SIGNOFF_CORES) --record || status=1; \
+	exit $$status
+
+# Early sign-off of marb_1g on its synthesized netlist
+early-signoff-1g:
+	$(MARB_1G) synth
+	$(SIGNOFF) run signoff/marb_1g.toml $(CI_CORES) --early build/marb_1g/flow/synth/marb.v --out build/signoff/early_1g

@@ -1,5 +1,6 @@
 # Downstream port margin for the ECO
-# The ECO raises the downstream input and output delays to 588 ps and leaves
+# The ECO raises the downstream input and output delays to 50% of the period
+# (588 ps for marb, 500 ps for marb_1g; MARB_DN_BUDGET names it) and leaves
 # the clock tree as it is. The base database must already meet setup on
 # every path through a dn_ port with that budget, at the slow corner on
 # extracted wires.
@@ -27,9 +28,10 @@ foreach {side ports} [list from $inputs to $outputs] {
 report_checks -from $inputs -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -to $outputs -path_delay max -fields {fanout cap slew} -digits 1
 
+set budget [expr {[info exists ::env(MARB_DN_BUDGET)] ? $::env(MARB_DN_BUDGET) : 588}]
 set margin [tcl::mathfunc::min {*}$margins]
 if {$margin < 0} {
-    puts [format "FAIL downstream margin at 588 ps: %.1f ps" $margin]
+    puts [format "FAIL downstream margin at %s ps: %.1f ps" $budget $margin]
     exit 1
 }
-puts [format "PASS downstream margin at 588 ps: %.1f ps" $margin]
+puts [format "PASS downstream margin at %s ps: %.1f ps" $budget $margin]

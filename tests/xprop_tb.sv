@@ -5,7 +5,8 @@ module xprop_tb;
 
   `include "marb_pins.svh"
 
-  localparam real CLK_NS = 1.176;
+  // The core clock's period comes from +period_ns, the level's design file
+  real CLK_NS = 1.176;
   localparam real RING_NS = 5.0;
   localparam int RESET_CYCLES = 64;
   localparam int IDLE_CYCLES = 64;
@@ -76,6 +77,8 @@ module xprop_tb;
   // Clocks
   initial begin
     clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", CLK_NS))
+      CLK_NS = 1.176;
     forever #(CLK_NS / 2.0) clk = ~clk;
   end
 
