@@ -21,7 +21,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: eco eco-checks eqcheck-eco signoff-eco eco-skew eco-ports \
+.PHONY: eco eco-checks eqcheck-eco eco-skew eco-ports \
 	eco-floorplan eco-floorplan-bad eco-spares
 
 eco: $(ECO_GDS)
@@ -149,15 +149,5 @@ $(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES)
 	$(call equivalence_proof,$(ECO_NETLIST),$(RTL_FILES),$(SYNTH_DIR),$(ECO_EQ_DIR))
 	touch $@
 
-# Sign-off of the ECO: the ECO on the routed base, its own checks and the
-# proof, then every group of signoff. A check that fails does not stop the
-# others, and the target fails at the end.
+# The ECO's own checks beside signoff, which the Makefile runs for marb_eco
 ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded eqcheck-eco
-
-signoff-eco:
-	$(MAKE) eco
-	@status=0; for check in $(ECO_OWN_CHECKS); do \
-		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
-	done; \
-	$(SIGNOFF) run signoff/marb_eco.toml $(SIGNOFF_CORES) --record || status=1; \
-	exit $$status

@@ -214,6 +214,19 @@ $(REPORT_DIR)/place_eco.rpt: $(ORFS_RESULTS)/3_6_place_repair_timing.odb flow/re
 	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/report_timing.tcl > $@ 2>&1
 
+# Worst setup path of each kind at one stage (PATH_STAGE: 3_6_place_repair_timing,
+# 4_cts, 5_1_grt or 6_final), with the ECO's downstream budget
+PATH_STAGE ?= 6_final
+.PHONY: path-kinds
+path-kinds: $(ORFS_RESULTS)/$(PATH_STAGE).odb flow/path_kinds.tcl
+	@mkdir -p $(REPORT_DIR)
+	MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$< MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+		MARB_ROUTED=$(if $(filter 5_2_route 6_final,$(PATH_STAGE)),1,0) \
+		MARB_CTS=$(if $(filter 3_%,$(PATH_STAGE)),0,1) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/path_kinds.tcl > $(REPORT_DIR)/paths_$(PATH_STAGE).rpt 2>&1 \
+		|| (tail -20 $(REPORT_DIR)/paths_$(PATH_STAGE).rpt; exit 1)
+	@grep "^path kind" $(REPORT_DIR)/paths_$(PATH_STAGE).rpt
+
 # Continuous integration: the flow through placement, then its checks
 PLACED := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF := $(DEF_DIR)/3_6_place_repair_timing.def

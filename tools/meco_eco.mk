@@ -112,8 +112,7 @@ $(MECO_GDS): $(MECO_ODB) flow/remove_blockages.py
 # pin and cell as in marb_eco, scan shift through every chain with the used
 # spare flops in place, unknown control outputs after reset, and the proof
 # against the patched RTL.
-.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco eqcheck-meco-bad \
-	signoff-meco
+.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco eqcheck-meco-bad
 MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan check-xprop-meco \
 	eqcheck-meco eqcheck-meco-bad version-bits version-bits-bad
 
@@ -172,14 +171,3 @@ eqcheck-meco-bad: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied $(MEC
 		if [ $$status -ne 1 ]; then tail -3 run.log; echo "eqcheck-meco-bad: exit $$status, where a difference must be found"; exit 1; fi
 	@grep "Found difference for" $(MECO_EQ_BAD_DIR)/run.log | sed 's/^.*\[eqcheck\] //'
 	@echo "the proof finds the traded pins, as it should"
-
-# Sign-off of marb_meco: the ECO, its own checks and the proof, then every
-# group of signoff. A check that fails does not stop the others, and the
-# target fails at the end.
-signoff-meco:
-	$(MAKE) meco
-	@status=0; for check in $(MECO_OWN_CHECKS); do \
-		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
-	done; \
-	$(SIGNOFF) run signoff/marb_meco.toml $(SIGNOFF_CORES) --record || status=1; \
-	exit $$status
