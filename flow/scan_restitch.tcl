@@ -69,8 +69,9 @@ proc trace_chain {index} {
 }
 
 # The scan output hangs on the last flop's net, directly or through buffers
-# that the repairs may have changed since the stitching. The pin of that
-# path on the last flop's net moves to the new last flop.
+# that the repairs may have changed since the stitching. A repair can also
+# share one of those buffers with functional loads, so the path moves to the
+# new last flop only below the buffers that feed nothing but the scan output.
 proc driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -80,25 +81,47 @@ proc driver {net} {
     return ""
 }
 
+proc sinks {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc move_scan_out {index old_last new_last} {
     set port [[ord::get_db_block] findBTerm scan_out\[$index\]]
-    set net [$port getNet]
-    set inst [driver $net]
-    if {$inst eq $old_last} {
+
+    # Buffers from the port back to the old last flop
+    set path {}
+    set inst [driver [$port getNet]]
+    while {$inst ne $old_last} {
+        if {$inst eq "" || ![passes_value $inst]} {
+            error "scan restitch: scan_out\[$index\] is not driven from [$old_last getName]"
+        }
+        lappend path $inst
+        set inst [driver [[$inst findITerm A] getNet]]
+    }
+
+    # The farthest buffer whose output feeds the scan output alone
+    set moved ""
+    foreach inst $path {
+        if {[sinks [[$inst findITerm Y] getNet]] != 1} {
+            break
+        }
+        set moved $inst
+    }
+    if {$moved eq ""} {
         $port disconnect
         $port connect [flop_net $new_last]
         return
     }
-    while {[passes_value $inst] && [driver [[$inst findITerm A] getNet]] ne $old_last} {
-        set inst [driver [[$inst findITerm A] getNet]]
-    }
-    if {![passes_value $inst]} {
-        error "scan restitch: scan_out\[$index\] is not driven from [$old_last getName]"
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect [flop_net $new_last]
-    $inst setLocation {*}[$new_last getLocation]
-    $inst setPlacementStatus PLACED
+    [$moved findITerm A] disconnect
+    [$moved findITerm A] connect [flop_net $new_last]
+    $moved setLocation {*}[$new_last getLocation]
+    $moved setPlacementStatus PLACED
 }
 
 proc center {inst} {
