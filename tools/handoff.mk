@@ -27,11 +27,18 @@ handoff_cells_ss = $(filter %_SEQ_RVT_SS_nldm_220123.lib %_INVBUF_RVT_SS_nldm_22
 handoff_cells_ff = $(filter %_SEQ_RVT_FF_nldm_220123.lib %_INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS))
 
 # Levels
-# Each level names its design, its routed database, DEF and GDS, and the
-# SDC of each mode. The two revisions take their databases from their own
-# ECO rules. These names are read when a rule runs (second expansion), so
-# they may be set after this file is included.
-HANDOFF_LEVELS ?= marb marb_eco marb_meco
+# Each level names its design, its routed database, DEF and GDS, the SDC of
+# each mode and its core clock period in ps, which the small tops of the
+# read-backs take for clk and for the bounds of one period. The two
+# revisions take their databases from their own ECO rules. These names are
+# read when a rule runs (second expansion), so they may be set after this
+# file is included.
+HANDOFF_ALL_LEVELS := marb marb_eco marb_meco marb_1g
+
+# make handoff leaves out a level until it passes sign-off, and make
+# handoff-LEVEL still builds its views.
+HANDOFF_PENDING := marb_1g
+HANDOFF_LEVELS ?= $(filter-out $(HANDOFF_PENDING),$(HANDOFF_ALL_LEVELS))
 
 marb_DESIGN := marb
 marb_ODB := $(FINAL_ODB)
@@ -39,6 +46,7 @@ marb_DEF := $(FINAL_DEF)
 marb_GDS := $(ORFS_RESULTS)/6_final.gds
 marb_SDC_func := constraints/marb_func.sdc
 marb_SDC_shift := constraints/marb_shift.sdc
+marb_CORE_PERIOD := 1176
 
 marb_eco_DESIGN ?= marb
 marb_eco_ODB ?= $(ECO_ODB)
@@ -46,6 +54,7 @@ marb_eco_DEF ?= $(ECO_DEF)
 marb_eco_GDS ?= $(ECO_GDS)
 marb_eco_SDC_func ?= constraints/marb_func_eco.sdc
 marb_eco_SDC_shift ?= constraints/marb_shift.sdc
+marb_eco_CORE_PERIOD ?= 1176
 
 # The metal-only revision keeps marb_eco's constraints, and its views add
 # the record of the layers that it changed.
@@ -55,7 +64,20 @@ marb_meco_DEF ?= $(MECO_DEF)
 marb_meco_GDS ?= $(MECO_GDS)
 marb_meco_SDC_func ?= constraints/marb_func_eco.sdc
 marb_meco_SDC_shift ?= constraints/marb_shift.sdc
+marb_meco_CORE_PERIOD ?= 1176
 marb_meco_EXTRA_VIEWS := marb_meco_change.txt
+
+# The 1.0 GHz speed grade, from its own build folder (make 1g-flow-all).
+# Its views take the functional budgets, with the downstream port at 400 ps,
+# though the layout is timed at 500 ps.
+MARB_1G_RESULTS := build/marb_1g/flow/orfs/results/asap7/marb/base
+marb_1g_DESIGN := marb
+marb_1g_ODB := $(MARB_1G_RESULTS)/6_final.odb
+marb_1g_DEF := build/marb_1g/flow/def/6_final.def
+marb_1g_GDS := $(MARB_1G_RESULTS)/6_final.gds
+marb_1g_SDC_func := constraints/marb_1g_func.sdc
+marb_1g_SDC_shift := constraints/marb_1g_shift.sdc
+marb_1g_CORE_PERIOD := 1000
 
 .SECONDEXPANSION:
 .PHONY: handoff handoff-bad
@@ -200,6 +222,7 @@ $(HANDOFF_DIR)/$(1)/logs/interface_check_$(mode).pass: $(HANDOFF_DIR)/$(1)/$(1)_
 	MARB_DESIGN=$$($(1)_DESIGN) MARB_MODE=$(mode) MARB_SLOW_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ss.lib \
 		MARB_FAST_MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_ff.lib MARB_WORK=$(HANDOFF_DIR)/$(1)/work \
 		MARB_SLOW_CELLS='$$(handoff_cells_ss)' MARB_FAST_CELLS='$$(handoff_cells_ff)' \
+		MARB_CORE_PERIOD=$$($(1)_CORE_PERIOD) \
 		$(STA) -exit flow/handoff_interface_check.tcl > $(HANDOFF_DIR)/$(1)/logs/interface_check_$(mode).log 2>&1 \
 		|| (grep "FAIL" $(HANDOFF_DIR)/$(1)/logs/interface_check_$(mode).log | head -10; exit 1)
 	@grep -h "^Arc\|^Held\|^PASS" $(HANDOFF_DIR)/$(1)/logs/interface_check_$(mode).log
@@ -223,6 +246,7 @@ $(HANDOFF_DIR)/$(1)/logs/hold_flat.pass: $(HANDOFF_DIR)/$(1)/work/hold_alone.txt
 	MARB_RUN=flat MARB_LIBS='$$(handoff_libs_ff)' MARB_VERILOG=$(HANDOFF_DIR)/$(1)/$(1).v MARB_DESIGN=$$($(1)_DESIGN) \
 		MARB_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_ff.spef MARB_ALONE_REPORT=$(HANDOFF_DIR)/$(1)/work/hold_alone.txt \
 		MARB_REPORT=$(HANDOFF_DIR)/$(1)/work/hold_flat.txt MARB_WORK=$(HANDOFF_DIR)/$(1)/work \
+		MARB_CORE_PERIOD=$$($(1)_CORE_PERIOD) \
 		$(STA) -exit flow/handoff_flat.tcl > $(HANDOFF_DIR)/$(1)/logs/hold_flat.log 2>&1 \
 		|| (grep "FAIL" $(HANDOFF_DIR)/$(1)/logs/hold_flat.log; tail -5 $(HANDOFF_DIR)/$(1)/logs/hold_flat.log; exit 1)
 	@grep -h "^Hold\|^Flat" $(HANDOFF_DIR)/$(1)/logs/hold_flat.log
@@ -241,7 +265,7 @@ $(HANDOFF_DIR)/$(1)/views.sha256: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$($(1)_VIEW
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $$($(1)_VIEWS) > views.sha256 && ls -l $$($(1)_VIEWS)
 endef
 
-$(foreach level,marb marb_eco marb_meco,$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_ALL_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Nets routed again and segments changed by layer from marb_eco's DEF to
 # marb_meco's, with the spares used. The record fails on a change to V7 to M9.
