@@ -56,7 +56,11 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 # clk and ring_clk stay asynchronous in shift. Every path between them ends in
 # a synchronizer or in data that a synchronized handshake qualifies, so each is
 # held to one functional clk period, ignoring clock latency, without hold.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# marb_1g_shift.sdc sets its own period.
+if {![info exists functional_period]} {
+    set functional_period 1176
+}
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -47,7 +47,8 @@ report_parasitic_annotation
 # between two of the block's registers.
 set ::clock_tree_built 1
 if {$flat} {
-    create_clock -name clk -period 1176 [get_ports clk]
+    set core_period $::env(MARB_CORE_PERIOD)
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name ring_clk -period 5000 [get_ports ring_clk]
     set_clock_uncertainty -setup 35 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,8 +59,8 @@ if {$flat} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 } else {

@@ -32,11 +32,12 @@ link_design interface_top
 
 # The integration notes' constraints for the four pins
 if {$mode eq "func"} {
-    create_clock -name clk -period 1176 [get_ports clk]
+    set core_period $::env(MARB_CORE_PERIOD)
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name ring_clk -period 5000 [get_ports ring_clk]
     set_case_analysis 0 [get_pins u_marb/scan_en]
     set_case_analysis 0 [get_pins u_marb/scan_mode]
-    set_max_delay 1176 -ignore_clock_latency -to [get_pins u_marb/rst_n]
+    set_max_delay $core_period -ignore_clock_latency -to [get_pins u_marb/rst_n]
     set_false_path -hold -to [get_pins u_marb/rst_n]
     set_max_delay 5000 -ignore_clock_latency -to [get_pins u_marb/ring_rst_n]
     set_false_path -hold -to [get_pins u_marb/ring_rst_n]

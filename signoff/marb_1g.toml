@@ -16,7 +16,7 @@ sdc = ["constraints/marb_1g_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/marb_shift.sdc"]
+sdc = ["constraints/marb_1g_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
