@@ -35,9 +35,9 @@ handoff_cells_ff = $(filter %_SEQ_RVT_FF_nldm_220123.lib %_INVBUF_RVT_FF_nldm_22
 # file is included.
 HANDOFF_ALL_LEVELS := marb marb_eco marb_meco marb_1g
 
-# make handoff leaves out a level until it passes sign-off, and make
-# handoff-LEVEL still builds its views.
-HANDOFF_PENDING := marb_1g
+# make handoff leaves out a level in HANDOFF_PENDING until it passes
+# sign-off, and make handoff-LEVEL still builds its views.
+HANDOFF_PENDING :=
 HANDOFF_LEVELS ?= $(filter-out $(HANDOFF_PENDING),$(HANDOFF_ALL_LEVELS))
 
 marb_DESIGN := marb
