@@ -60,10 +60,10 @@ early-signoff-meco: $(MECO_SYNTH)/marb.v
 # that fails does not stop the others, and the target fails at the end. The
 # levels' runs may go side by side (SIGNOFF_JOBS=-j2), each on a share of the
 # cores; three at once need more memory than 47 GB.
-# marb_1g has targets of its own until it passes sign-off, and then joins
+# marb_1g had targets of its own until it passed sign-off, and then joined
 # SIGNOFF_LEVELS.
 LEVELS := marb marb_eco marb_meco marb_1g
-SIGNOFF_LEVELS := marb marb_eco marb_meco
+SIGNOFF_LEVELS := marb marb_eco marb_meco marb_1g
 .PHONY: signoff release build-levels $(addprefix signoff-,$(LEVELS)) $(addprefix release-,$(LEVELS))
 SIGNOFF_JOBS ?= -j1
 SIGNOFF_CORES ?= -j 8

@@ -4,9 +4,11 @@ Orchha-MARB design review
 The plan was reviewed before design work began, by working concrete cases
 through it. Every fault that could be shown with a failing case is listed
 below with its fix. Rows 1 to 15 come from the review of the plan, rows 16
-to 19 from a second review, and rows 20 to 26 from the review of the plan for
-release 1.1 (spare cells and the metal-only revision ``marb_meco``). Where a later row changed an earlier fix, the
-earlier row gives the fix as it now stands.
+to 19 from a second review, rows 20 to 26 from the review of the plan for
+release 1.1 (spare cells and the metal-only revision ``marb_meco``), and rows
+27 to 31 from the review of the plan for release 1.2 (``marb_1g``, the
+1.0 GHz speed grade). Where a later row changed an earlier fix, the earlier
+row gives the fix as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,58 @@ earlier row gives the fix as it now stands.
        on ``marb_meco``.
      - ``marb_meco``'s frozen check, its FF hold slack, the skew and slew
        checks, the margin check and the floorplan check
+   * - 27
+     - The 1 GHz part is the same chip, so the SoC floorplan rework reaches
+       it too, yet a plan that keeps the base's pin map with a 40%
+       downstream budget leaves no room for its ECO. At 1.0 ns and 500 ps
+       the base's downstream margin of +50.7 ps scales to about -37 ps, and
+       ``marb_eco``'s ``cam3_rready`` path (+17.3 ps) to about -80 ps, behind
+       a clock tree that the ECO cannot change.
+     - serious
+     - ``marb_1g`` is laid out ECO-ready as the base is: timed with the
+       downstream budget at 50% (500 ps), no useful skew on the downstream
+       flops, and the north band, the spare clock leaves and the 150 ps
+       provision at the cam2 and cam3 port flops kept. Its ECO is a later
+       release, and the integration notes say that the 1 GHz part on the
+       reworked floorplan needs it.
+     - ``make 1g-check-eco-ports`` (margin at 500 ps) and
+       ``make 1g-check-eco-flops`` on ``marb_1g``'s layout
+   * - 28
+     - Continuous integration took 19 min 42 s with three levels, and a
+       synthesis at 1.0 ns with an early sign-off of a 99,000-cell netlist
+       with 3,176 ports alone would take it past 20 minutes.
+     - serious
+     - Integration runs steps that share no build product side by side,
+       with ``marb_1g``'s synthesis and early sign-off among them.
+     - the integration time of the release commit in a clean clone, in the
+       README
+   * - 29
+     - The grant loop uses about 1,080 ps in the base and must lose about
+       113 ps at 1.0 GHz. SLVT gains about 15% on a cell's delay and nothing
+       on wire or on the flops' own arcs, so layout alone leaves no margin,
+       and a plan that keeps the RTL fixed leaves no way out after a miss.
+     - serious
+     - A restructure of the loop is planned as the last lever: a patch that
+       make applies to a copy of the RTL for ``marb_1g`` alone, keeping the
+       one-cycle loop, every latency and the ports' behaviour. Until
+       ``marb_1g`` passes sign-off it stays out of ``make signoff`` and
+       ``make release``.
+     - ``marb_1g``'s sign-off; the patch was not needed (see the record of
+       the layout attempts)
+   * - 30
+     - At 1.0 ns the ring clock is exactly five core periods, and with no
+       seed given every run starts the ring clock at 1.933 ns, so each ring
+       edge falls 67 ps before every fifth core edge for the whole run and
+       the crossing is seen at one alignment only.
+     - minor
+     - Each run of ``marb_1g``'s bench gets its own seed, which sets the
+       ring clock's starting phase, spread over the core period.
+     - the seeds of ``marb_1g``'s design file, and the random-start check,
+       which passes each of its seeds to the bench
+   * - 31
+     - The random-start check takes the bench period from the base's design
+       file, so ``marb_1g``'s reset runs would go at 850 MHz.
+     - minor
+     - Every own check that simulates the core clock takes its period from
+       the level's design file (random starts and the four-state run).
+     - ``make 1g-check-random-start`` and ``make 1g-check-xprop`` at 1.0 ns

@@ -852,6 +852,60 @@ downstream ports are built for the ECO's 484 ps from the start, and their
 flops get no useful skew, because after the ECO the frozen clock tree cannot
 lend any. The camera budget of 540 ps is the tightest in the base.
 
+Speed grade marb_1g
+-------------------
+
+The chip's faster part runs the core clock at 1.0 GHz. ``marb_1g`` is the
+base laid out again for that clock from the same RTL, outline, pin map, macro
+placement, power grid and bumps, scan chains and spare plan, with its own
+constraints, layout settings and sign-off configuration. The ring clock and
+the shift clock keep their periods, and the uncertainty stays at 35 ps,
+because jitter does not shrink with the period. Each port keeps its share of
+the period, so the same formula gives the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - External delay
+     - Inside the block
+   * - display (dsp0, dsp1)
+     - 1,000 ps
+     - 350 ps (35%)
+     - 543 ps
+   * - camera (cam0 to cam3)
+     - 1,000 ps
+     - 450 ps (45%)
+     - 448 ps
+   * - downstream
+     - 1,000 ps
+     - 400 ps (40%)
+     - 495 ps
+   * - downstream, at the ECO's budget
+     - 1,000 ps
+     - 500 ps (50%)
+     - 400 ps
+   * - ring
+     - 5,000 ps
+     - 2,250 ps (45%)
+     - 2,543 ps
+
+A register-to-register stage has (1,000 - 35 - 80 - 30) / 1.05, about
+815 ps. The SoC floorplan rework reaches the faster part too, so ``marb_1g``
+is laid out ECO-ready as the base is. Its layout is timed with the downstream
+budget at 500 ps, its downstream flops get no useful skew, and it keeps the
+north band, the spare clock leaves and the 150 ps provision at the cam2 and
+cam3 port flops. Its ECO is not part of release 1.2. The reset and crossing
+bounds are one period of 1,000 ps, and the scan ports take half of it.
+
+The register files are taken at 2.4 mW each for the drop (the base's 2.0 mW
+scaled with the clock). The workload must give 16.0 GB/s, one 128-bit read
+beat a cycle, and one grant a cycle. The testbench runs at 1.0 ns, and each
+of its runs takes its own seed, which sets the ring clock's starting phase,
+because at 1.0 ns the ring clock is exactly five core periods and one start
+would try the crossing at one alignment only.
+
 ECO provisions
 --------------
 
