@@ -1,7 +1,8 @@
 Orchha-MARB integration notes
 =============================
 
-Orchha-MARB is delivered as a hard block, ``marb``, in three revisions. The
+Orchha-MARB is delivered as a hard block, ``marb``, in three revisions and
+a speed grade. The
 base revision (``marb``) has its downstream port on the south edge, for a NoC
 router placed right next to it. The ECO revision (``marb_eco``) is for the
 floorplan in which the ISP moves north and pushes the router away. It moves
@@ -9,8 +10,11 @@ cam2 and cam3 to the north edge west of the notch and leaves the downstream
 port half of the period outside the block. The metal-only revision
 (``marb_meco``) is ``marb_eco`` with hysteresis on every port's pressure
 flag, made by changing only wires and vias. The register file placement,
-the power grid and the clock tree are the same in all three. Every
-abstract names the macro ``marb``, so a chip takes exactly one of them.
+the power grid and the clock tree are the same in all three. The 1.0 GHz
+speed grade (``marb_1g``) is the base laid out again for the faster part's
+clock, with the base's outline, pins and grid (section The 1.0 GHz speed
+grade). Every abstract names the macro ``marb``, so a chip takes exactly
+one of them.
 
 The signals, register map, ring frames and reset behaviour are given in the
 Orchha-MARB interface document, and the design in the Orchha-MARB
@@ -543,12 +547,125 @@ left in each group.
 
 The hand-off also holds both ECO scripts (eco/marb_eco.tcl, and
 eco/marb_meco.tcl with the patches in eco/marb_meco/) and the sign-off
-configurations of the three revisions (signoff/marb.toml,
-signoff/marb_eco.toml and signoff/marb_meco.toml).
+configurations of the three revisions and the speed grade
+(signoff/marb.toml, signoff/marb_eco.toml, signoff/marb_meco.toml and
+signoff/marb_1g.toml).
 
 The flow's GDS step takes the placement blockages out of the merged GDS,
 so it carries no layer beyond the kit's. The abstract's pins carry no
 antenna areas.
+
+The 1.0 GHz speed grade
+-----------------------
+
+The chip's faster part runs the core clock at 1.0 GHz and takes
+``marb_1g``, the base revision laid out again for that clock. It is made
+from the same RTL by the whole flow, with constraints of its own, and
+reads ``VERSION`` as ``0x0100`` like ``marb``. Its outline, pin map and
+supply feed array are the base's, so the sections Outline, Pins and Supply
+hold for it as written, and its abstract names the macro ``marb`` too. The
+cells, the clock tree, the order within the scan chains and the timing
+come from its own layout, so its views must not be mixed with those of
+another revision.
+
+``make handoff`` writes ``marb_1g``'s views into ``build/handoff/marb_1g``
+with every read-back of the other revisions, and ``make handoff-marb_1g``
+writes them alone. They are the views of the Hand-off section, named after the
+level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS, LEF, netlist
+     - ``marb_1g.gds``, ``marb_1g.lef``, ``marb_1g.v``
+   * - SPEF
+     - ``marb_1g_ss.spef``, ``marb_1g_ff.spef``
+   * - Liberty
+     - ``marb_1g_func_ss.lib``, ``marb_1g_func_ff.lib``,
+       ``marb_1g_shift_ss.lib``, ``marb_1g_shift_ff.lib``
+   * - SDC
+     - ``marb_1g_func_ss.sdc``, ``marb_1g_func_ff.sdc``,
+       ``marb_1g_shift_ss.sdc``, ``marb_1g_shift_ff.sdc``
+   * - Database
+     - ``marb_1g.odb``, ``marb_1g.def``
+   * - Checksums
+     - ``views.sha256``
+
+In the functional mode ``clk`` has a period of 1,000 ps. The uncertainty
+stays at 35 ps for setup and 8 ps for hold, because jitter does not shrink
+with the period, and the core skew is held within 80 ps as in the base.
+``ring_clk`` and the scan shift mode keep their periods, and the shift
+constraints are the base's with the ring crossing held to one 1,000 ps
+period. Each port keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``marb_1g``
+   * - dsp0, dsp1 and their fill levels
+     - ``clk``
+     - 350 ps (35%)
+   * - cam0 to cam3 and their fill levels
+     - ``clk``
+     - 450 ps (45%)
+   * - dn
+     - ``clk``
+     - 400 ps (40%)
+   * - ring
+     - ``ring_clk``
+     - 2.25 ns (45%)
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``, functional mode
+     - ``clk``
+     - 500 ps (50%)
+   * - ``scan_in[16]``, ``scan_out[16]``, functional mode
+     - ``ring_clk``
+     - 2.5 ns (50%)
+   * - every port, scan shift mode
+     - both
+     - 5 ns (50%)
+
+The reset bounds follow the period. At the top, ``rst_n`` takes
+``set_max_delay 1000 -ignore_clock_latency -to [get_pins u_marb/rst_n]``,
+and the other three pins take the constraints of the section Resets and
+test controls at the top. The minimum reset lengths are counted in cycles,
+so ``rst_n`` must be held low for at least 32 ns. The small tops of the
+interface and flat read-backs use the same 1,000 ps.
+
+The faster part is the same chip, so the SoC floorplan rework that
+``marb_eco`` answers reaches it as well. On the reworked floorplan the
+1 GHz part needs an ECO of ``marb_1g``, which moves cam2 and cam3 to the
+north edge and gives the downstream port 50% of the period (500 ps). That
+ECO is not part of this release. ``marb_1g`` is laid out ready for it, as
+the base is for ``marb_eco``. Its layout is timed with the downstream port
+at 500 ps, its downstream flops get no useful skew, and it keeps the north
+band, the spare clock leaves and 150 ps of slack at the cam2 and cam3 port
+flops, each described in the specification, section ECO provisions.
+
+The figures below come from ``marb_1g``'s recorded sign-off run, on the
+workload at TT. The drop
+analysis takes 2.4 mW for each register file, the specification's 2.0 mW
+at 850 MHz scaled with the clock, so the power and the drop are estimates
+in the same way as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``marb_1g``
+     - Limit
+   * - power on the workload, TT
+     - 125.0 mW
+     -
+   * - of which leakage
+     - 1.58 mW
+     -
+   * - SLVT cells
+     - 0.76% (761 of 100,285 cells)
+     - 28%
 
 Rebuilding the views
 --------------------
@@ -571,12 +688,15 @@ commands are listed in tools/README.rst with the tool that runs each step.
      - the metal-only change on ``marb_eco``'s routed database and its
        merged GDS, in ``build/meco``, building ``marb_eco`` first if needed
    * - ``make handoff-marb``, ``make handoff-marb_eco``,
-       ``make handoff-marb_meco``
-     - the views of one revision. The second runs the ECO first if needed,
-       and the third the metal-only change.
+       ``make handoff-marb_meco``, ``make handoff-marb_1g``
+     - the views of one level. The second runs the ECO first if needed,
+       and the third the metal-only change. The fourth needs
+       ``marb_1g``'s routed database, which ``make 1g-flow-all`` builds in
+       ``build/marb_1g/flow``.
    * - ``make handoff``
-     - the views of every level in ``HANDOFF_LEVELS``, which is all three
-       revisions unless set
+     - the views of every level in ``HANDOFF_LEVELS``, which is all four
+       levels unless set. A level in ``HANDOFF_PENDING`` is left out;
+       ``marb_1g`` was, until it passed sign-off.
    * - ``make handoff-bad``
      - the read-backs on an abstract that blocks the notch, a GDS with a
        shape in the notch, a fast model with slow delays, a standalone SDC

@@ -8,8 +8,9 @@ and FF for hold, in ps. Before sign-off they are the flow's own figures
 sign-off's. Overflow is that of global routing, DRC the count of the router's
 markers on the routed database, area the standard cells and macros in um2,
 and cells the placed instances without fill and taps. The routed layout of
-the last run is in marb_routed.png (``make picture-routed``), its placement
-by unit in marb_units.png (``flow/unit_picture.py``), and the figures of
+the last run of marb is in marb_routed.png (``make picture-routed``), its placement
+by unit in marb_units.png (``flow/unit_picture.py``), marb_1g's routed
+layout in marb_1g_routed.png (``make 1g-picture-routed``), and the figures of
 the last whole sign-off of each level in signoff.csv, which
 ``signoff run --record`` writes.
 
@@ -375,4 +376,24 @@ the last whole sign-off of each level in signoff.csv, which
      -
      -
      - 259 spares used
+     - 2
+   * - marb_1g_layout.rst (marb_1g attempt 1, ``368c4b7``)
+     - GDS, own checks passed; sign-off stopped after equiv and rtl failed on 8 registers (scan restitch)
+     - +30.2
+     - 0
+     - +7.1
+     - 0
+     - 1,776 (notch)
+     -
+     - 99,971
+     - 2
+   * - marb_1g_layout.rst (marb_1g attempt 2, ``d1f224f``)
+     - GDS, own checks, SIGNOFF PASS, recorded
+     - +37.5
+     - 0
+     - +7.1
+     - 0
+     - 0 (sign-off)
+     - 16,481
+     - 100,285 (1,992 spares)
      - 2

@@ -1,8 +1,54 @@
-Hand-off views of marb, marb_eco and marb_meco
-==============================================
+Hand-off views of marb, marb_eco, marb_meco and marb_1g
+=======================================================
 
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
+
+Release 1.2, marb_1g
+--------------------
+
+marb_1g's views come from the layout that its recorded sign-off run judged
+(marb_1g_layout.rst, attempt 2, with the shift constraints of commit
+``d1f224f``). ``time make handoff-marb_1g HANDOFF_THREADS=4`` wrote them in
+12 min 33 s beside two sign-off runs, and every read-back passed. The
+read-backs of the small tops take the level's core period (1,000 ps) for
+``clk`` and for the one-period bounds of the reset and the crossing, and the
+standalone shift SDC holds the crossing to 1,000 ps as marb_1g's shift
+constraints do. ``make handoff-bad`` itself was not run again, since it
+reads marb's views. Its bad inputs were made instead from marb_1g's views
+of the same layout before its shift constraints changed, and each failed
+as it must (an abstract blocking the notch, a GDS shape in the notch, a
+slow model given as the fast one, shift checked against the functional
+models, a reference time 1 ps off, an SDC source that the flattener cannot
+inline), and both read-backs that take the period stop when it is not
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hand-off netlist and SPEF)
+     - marb_1g
+   * - setup, func SS (ps)
+     - +29.2
+   * - hold, func FF (ps)
+     - +6.3
+   * - setup, shift SS (ps)
+     - +681.1
+   * - hold, shift FF (ps)
+     - +6.8
+   * - flat hold against alone, endpoints inside the block
+     - 52,598, within 0.0 ps
+   * - ``clk`` reference, func SS, early and late (ps)
+     - 230.2, 279.8
+   * - clock-to-output arcs, func models, SS and FF (ps)
+     - 254.7 to 741.2, 129.1 to 381.3
+   * - ports standalone against sourced SDC, func and shift
+     - 12,194 and 12,172 endpoints, within 0.001 ps
+
+These are OpenSTA's figures on the views, with the layout tool's
+extraction; sign-off's are +37.5 ps and +7.1 ps. The netlist has 100,297
+instances and 3,176 ports, and its outline and 3,178 pin shapes match the
+base's DEF.
 
 Release 1.1, release run
 ------------------------
