@@ -1387,9 +1387,9 @@ run.
 Sign-off
 ~~~~~~~~
 
-``make signoff`` rebuilds the base and the ECO from a clean checkout to GDS
-and runs the sign-off command on ``marb`` and ``marb_eco``, with the limits of
-this specification. The project's own scripts cover what the command does not measure.
+``make signoff`` rebuilds every level from a clean checkout to GDS (the
+base, the ECO, the metal-only revision and ``marb_1g``) and runs the
+sign-off command on each, with the limits of this specification. The project's own scripts cover what the command does not measure.
 The design is flat, so no timing across a hierarchy is needed.
 
 .. list-table::
@@ -1405,7 +1405,7 @@ The design is flat, so no timing across a hierarchy is needed.
      - 3% per rail
      - sign-off power grid check
    * - read throughput
-     - 13.6 GB/s
+     - 13.6 GB/s (16.0 GB/s for ``marb_1g``)
      - ``workload`` run, ``FIGURE rd_gbps``
    * - grant rate
      - 1.0 a cycle
