@@ -397,3 +397,43 @@ the last whole sign-off of each level in signoff.csv, which
      - 16,481
      - 100,285 (1,992 spares)
      - 2
+   * - release12.rst (release run, marb, ``7d76e05``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +62.8
+     - 0
+     - +12.1
+     -
+     - 0 (sign-off)
+     - 16,456
+     - 99,236 (1,992 spares)
+     - 2
+   * - release12.rst (release run, marb_eco, ``7d76e05``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +17.3
+     - 0
+     - +9.0
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587
+     - 2
+   * - release12.rst (release run, marb_meco, ``7d76e05``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +14.9
+     - 0
+     - +8.2
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587 (274 spares used)
+     - 2
+   * - release12.rst (release run, marb_1g, ``7d76e05``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +37.5
+     - 0
+     - +7.1
+     -
+     - 0 (sign-off)
+     - 16,481
+     - 100,285 (1,992 spares)
+     - 2

@@ -157,6 +157,13 @@ FF in both modes, the downstream margin at 500 ps +48.2 ps, and the port
 flops keep 236.2 ps after the capture flops and 165.5 ps into the launch
 flops.
 
+The own checks that simulate take marb_1g's design file: the four-state
+run and the three random starts (seeds 1 to 3, each also setting the ring
+clock's phase) run the core clock at 1.0 ns, and both passed. The scan
+shift check simulates the shift mode, whose clock is 10 ns at every level,
+and shifted 256 bits through all 17 chains (26,855 flops) without a
+mismatch.
+
 What was not tried
 ------------------
 
