@@ -4,24 +4,25 @@ Hand-off views of marb, marb_eco, marb_meco and marb_1g
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
 
-Release 1.2, marb_1g
---------------------
+Release 1.2, release run
+------------------------
 
-marb_1g's views come from the layout that its recorded sign-off run judged
-(marb_1g_layout.rst, attempt 2, with the shift constraints of commit
-``d1f224f``). ``time make handoff-marb_1g HANDOFF_THREADS=4`` wrote them in
-12 min 33 s beside two sign-off runs, and every read-back passed. The
-read-backs of the small tops take the level's core period (1,000 ps) for
-``clk`` and for the one-period bounds of the reset and the crossing, and the
-standalone shift SDC holds the crossing to 1,000 ps as marb_1g's shift
-constraints do. ``make handoff-bad`` itself was not run again, since it
-reads marb's views. Its bad inputs were made instead from marb_1g's views
-of the same layout before its shift constraints changed, and each failed
-as it must (an abstract blocking the notch, a GDS shape in the notch, a
-slow model given as the fast one, shift checked against the functional
-models, a reference time 1 ps off, an SDC source that the flattener cannot
-inline), and both read-backs that take the period stop when it is not
-given.
+The views of release 1.2 come from the databases of its release run
+(release12.rst, ``7d76e05``), in the same clean clone once the run had
+ended, so no stage of the flow ran again. ``time make -j4 handoff
+FLOW_THREADS=4 HANDOFF_THREADS=2`` wrote every view of the four levels in
+17 min 31 s, and every read-back passed. ``make handoff-bad`` then failed
+each read-back on its bad input, as it must, in 2 min 14 s. The figures of
+marb, marb_eco and marb_meco, and marb_meco's change record (449 nets
+routed again, 259 of 1,768 spares), are those of release 1.1's release run
+below, since their layouts are the same files.
+
+marb_1g's views take the level's core period (1,000 ps) for ``clk`` and
+for the one-period bounds of the reset and the crossing in the read-backs'
+small tops, and its standalone shift SDC holds the crossing to 1,000 ps as
+its shift constraints do. Its views are the same files as those first
+written from its recorded layout in the working build, apart from the
+GDS's dates.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ given.
    * - ports standalone against sourced SDC, func and shift
      - 12,194 and 12,172 endpoints, within 0.001 ps
 
-These are OpenSTA's figures on the views, with the layout tool's
+These are OpenSTA's figures on marb_1g's views, with the layout tool's
 extraction; sign-off's are +37.5 ps and +7.1 ps. The netlist has 100,297
 instances and 3,176 ports, and its outline and 3,178 pin shapes match the
 base's DEF.

@@ -166,7 +166,7 @@ Sign-off's figures, equal to the records:
 CI (``.ci/run``) in a clean clone of ``7d76e05`` with an empty HOME passed
 18 of 18 steps in 11 min 28 s, beside the start of this run.
 
-Not run here: the hand-off views from this run's databases. Its four final
-DEFs equal those of the recorded runs byte for byte, so marb_1g's views
-(handoff.rst, section Release 1.2) and release 1.1's views of the other
-three levels stand for the same layouts.
+Once the run had ended, ``make handoff`` wrote the views of all four
+levels from its databases in the same clone in 17 min 31 s, with every
+read-back passing, and ``make handoff-bad`` failed each read-back on its
+bad input, as it must (handoff.rst, section Release 1.2, release run).
