@@ -1,9 +1,12 @@
-# The top-level ECO of marb, included by the Makefile after tools/flow.mk.
-# laypnr runs eco/marb_eco.tcl on the routed base, the flow's KLayout step
-# merges the GDS, eqcheck proves the netlist against the RTL, and signoff
-# runs the level marb_eco.
+# The top-level ECO of a level, included by the Makefile after tools/flow.mk:
+# marb_eco on marb, and marb_1g_eco on marb_1g when LEVEL is marb_1g. laypnr
+# runs eco/marb_eco.tcl on the level's routed database with the level's ECO
+# constraints, the flow's KLayout step merges the GDS, eqcheck proves the
+# netlist against the RTL, and signoff runs the ECO's level. What differs
+# between the two ECOs is a setting of the level (tools/marb_1g.mk), with
+# these defaults for marb_eco.
 
-ECO_BUILD := build/eco
+ECO_BUILD ?= build/eco
 ECO_WORK := $(CURDIR)/$(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/marb/eco
 ECO_ODB := $(ECO_RESULTS)/6_final.odb
@@ -15,22 +18,22 @@ BASE_ODB := $(ORFS_RESULTS)/6_final.odb
 BASE_DEF := $(FINAL_DEF)
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ECO_WORK) \
 	FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: eco eco-checks eqcheck-eco eco-skew eco-ports \
+.PHONY: eco eco-checks equiv-eco eco-skew eco-ports \
 	eco-floorplan eco-floorplan-bad eco-spares
 
 eco: $(ECO_GDS)
 
 # The ECO on the routed base. The base database is only read.
-$(ECO_ODB): $(BASE_ODB) eco/marb_eco.tcl constraints/marb_func_eco.sdc
+$(ECO_ODB): $(BASE_ODB) eco/marb_eco.tcl $(FUNC_SDC) $(ECO_FUNC_SDC)
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
 	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
-		MARB_BASE_ODB=$(BASE_ODB) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+		MARB_BASE_ODB=$(BASE_ODB) MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		MARB_ECO_ODB=$(ECO_ODB).tmp MARB_ECO_DEF=$(ECO_DEF) MARB_ECO_VERILOG=$(ECO_NETLIST) \
 		MARB_DRC_REPORT=$(ECO_BUILD)/route_drc.rpt \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit eco/marb_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
@@ -51,7 +54,8 @@ $(ECO_GDS): $(ECO_ODB) flow/remove_blockages.py
 	@tail -1 $(ECO_BUILD)/remove_blockages.log
 
 # The ECO's own checks: skew in both modes at both corners, the downstream
-# margin at 588 ps, and the pins and changed cells against the base
+# margin at the level's budget, and the pins and changed cells against the
+# base
 eco-checks: eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares
 
 # Core skew of a revision in both modes at both corners. $(1) is the
@@ -60,7 +64,7 @@ define skew_checks
 	@mkdir -p $(2)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
-		sdc=constraints/marb_$$mode.sdc; [ $$mode = func ] && sdc=constraints/marb_func_eco.sdc; \
+		sdc=$(SHIFT_SDC); [ $$mode = func ] && sdc=$(ECO_FUNC_SDC); \
 		log=$(2)/skew_$${mode}_$$corner.log; \
 		MARB_LIBS="$$libs" MARB_ODB=$(1) MARB_SDC=$$sdc \
 			MARB_MODE=$$mode MARB_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
@@ -69,11 +73,11 @@ define skew_checks
 	done; done; exit $$status
 endef
 
-# The downstream margin at 588 ps of a revision. $(1) is the database, $(2)
-# the folder of the log.
+# The downstream margin of a revision at the level's budget. $(1) is the
+# database, $(2) the folder of the log.
 define downstream_check
 	@mkdir -p $(2)
-	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(1) MARB_SDC=constraints/marb_func_eco.sdc FLOW_HOME=$(FLOW_HOME) \
+	@MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(1) MARB_SDC=$(ECO_FUNC_SDC) MARB_DN_BUDGET=$(ECO_DN_BUDGET) FLOW_HOME=$(FLOW_HOME) \
 		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/eco_ports.tcl > $(2)/eco_ports.log 2>&1; \
 		status=$$?; grep -h "downstream" $(2)/eco_ports.log || { echo "FAIL downstream margin: no result"; status=1; }; \
 		exit $$status
@@ -140,14 +144,48 @@ define equivalence_proof
 endef
 
 # The ECO's netlist against the unchanged RTL
-ECO_EQ_DIR = $(shell realpath -m build)/eco/eqcheck
+ECO_EQ_DIR = $(shell realpath -m $(ECO_BUILD))/eqcheck
 
-eqcheck-eco: $(ECO_BUILD)/eqcheck/equivalent
+equiv-eco: $(ECO_BUILD)/eqcheck/equivalent
 
 $(ECO_BUILD)/eqcheck/equivalent: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py \
 		tools/eq_ladder.py
 	$(call equivalence_proof,$(ECO_NETLIST),$(RTL_FILES),$(SYNTH_DIR),$(ECO_EQ_DIR))
 	touch $@
 
-# The ECO's own checks beside signoff, which the Makefile runs for marb_eco
-ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded eqcheck-eco
+# The same proof on a copy of the ECO's netlist in which two moved flops,
+# cam3's B ID bits 0 and 1, trade their D pins, which must end
+# NOT-EQUIVALENT (exit 1)
+ECO_EQ_BAD_DIR = $(shell realpath -m $(ECO_BUILD))/eqcheck_bad
+ECO_SWAPPED := $(ECO_CHECKS)/eco_swapped.v
+
+.PHONY: equiv-eco-bad
+equiv-eco-bad: $(ECO_NETLIST) $(SYNTH_DIR)/marb.v $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py \
+		tools/eq_ladder.py tests/cases/swap_pins.py
+	@mkdir -p $(ECO_CHECKS)
+	$(PYTHON) tests/cases/swap_pins.py $(ECO_NETLIST) $(ECO_SWAPPED) \
+		'u_port_cam3.bid[0]$$_DFFE_PP_' D 'u_port_cam3.bid[1]$$_DFFE_PP_' D
+	$(call equivalence_inputs,$(ECO_SWAPPED),$(RTL_FILES),$(SYNTH_DIR),$(ECO_EQ_BAD_DIR))
+	@cd $(ECO_EQ_BAD_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -o "Verdict: [A-Z-]*" run.log; \
+		if [ $$status -ne 1 ]; then tail -3 run.log; echo "equiv-eco-bad: exit $$status, where a difference must be found"; exit 1; fi
+	@grep "Found difference for" $(ECO_EQ_BAD_DIR)/run.log | sed 's/^.*\[eqcheck\] //'
+	@echo "the proof finds the traded pins, as it should"
+
+# Scan shift through every chain and the four-state run on the ECO's
+# netlist, and the random-start resets of the level's RTL, each at the
+# level's bench period, in the ECO's own folder
+.PHONY: eco-scan eco-xprop eco-random-start
+eco-scan: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(ECO_NETLIST) CHECKS_BUILD=$(ECO_CHECKS)
+
+eco-xprop: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-xprop CHECK_NETLIST=$(ECO_NETLIST) CHECKS_BUILD=$(ECO_CHECKS)
+
+eco-random-start:
+	$(MAKE) --no-print-directory check-random-start CHECKS_BUILD=$(ECO_CHECKS)
+
+# The ECO's own checks beside signoff, which the Makefile runs for the ECO's
+# level. marb_1g_eco's add the simulations and the bad copy of the proof.
+ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded equiv-eco
+ECO_1G_OWN_CHECKS := $(ECO_OWN_CHECKS) equiv-eco-bad eco-scan eco-xprop eco-random-start

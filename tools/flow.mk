@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(LEVEL_CONFIG_BASE) flow/footprint.tcl flow/
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pins_clear.tcl flow/scan_swap.tcl $(FUNC_SDC) \
 	$(ECO_FUNC_SDC) $(LEVEL_SDC_BASE)
 
-.PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks eqcheck early-signoff \
+.PHONY: synth floorplan global-place place flow-defs ci-flow ci-checks equivalence early-signoff \
 	check-floorplan check-floorplan-bad timing-reports flow-clean
 
 # Content stamps
@@ -231,7 +231,7 @@ path-kinds: $(ORFS_RESULTS)/$(PATH_STAGE).odb flow/path_kinds.tcl
 PLACED := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF := $(DEF_DIR)/3_6_place_repair_timing.def
 
-ci-flow: ci-checks eqcheck early-signoff check-floorplan check-floorplan-bad
+ci-flow: ci-checks equivalence early-signoff check-floorplan check-floorplan-bad
 
 # Names that match nothing show as warnings while the SDC is read.
 ci-checks: $(PLACED_DEF)
@@ -247,14 +247,13 @@ ci-checks: $(PLACED_DEF)
 # refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one level down. The scan outputs, which
 # layout rewires, are taken off both sides, and scan_en is held at 0.
-EQ_DIR = $(shell realpath -m build)/flow/eqcheck
+# The make targets carry the step's name (equivalence, equiv-eco and so on),
+# not the tool's.
+EQ_DIR = $(shell realpath -m $(FLOW_BUILD))/eqcheck
 EQ_LIBS = $(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
 
-eqcheck: $(FLOW_BUILD)/eqcheck/equivalent
-
-# The proof under its step name, for callers outside this folder
 .PHONY: equivalence
-equivalence: eqcheck
+equivalence: $(FLOW_BUILD)/eqcheck/equivalent
 
 $(FLOW_BUILD)/eqcheck/equivalent: $(PLACED_DEF) $(RTL_FILES) tools/eqcheck_job.yaml tools/eq_netlist.py
 	rm -rf $(EQ_DIR)

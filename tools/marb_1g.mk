@@ -12,3 +12,5 @@ DESIGN_FILE := design_1g.json
 SIGNOFF_TOML := signoff/marb_1g.toml
 CHECKS_BUILD := build/marb_1g/checks
 ECO_DN_BUDGET := 500
+# Its top-level ECO, marb_1g_eco, in a folder of its own (tools/eco.mk)
+ECO_BUILD := build/marb_1g/eco

@@ -112,9 +112,9 @@ $(MECO_GDS): $(MECO_ODB) flow/remove_blockages.py
 # pin and cell as in marb_eco, scan shift through every chain with the used
 # spare flops in place, unknown control outputs after reset, and the proof
 # against the patched RTL.
-.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan eqcheck-meco eqcheck-meco-bad
+.PHONY: meco-checks meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan equiv-meco equiv-meco-bad
 MECO_OWN_CHECKS := meco-skew meco-ports meco-floorplan meco-floorplan-bad meco-scan check-xprop-meco \
-	eqcheck-meco eqcheck-meco-bad version-bits version-bits-bad
+	equiv-meco equiv-meco-bad version-bits version-bits-bad
 
 meco-checks: $(MECO_OWN_CHECKS)
 
@@ -142,7 +142,7 @@ meco-scan: $(MECO_NETLIST)
 
 MECO_EQ_DIR = $(shell realpath -m build)/meco/eqcheck
 
-eqcheck-meco: $(MECO_BUILD)/eqcheck/equivalent
+equiv-meco: $(MECO_BUILD)/eqcheck/equivalent
 
 MECO_EQ_SPARES = --bindings $(MECO_PATCH)/bindings.json --record $(MECO_PATCH)/spares_used.csv
 
@@ -157,17 +157,17 @@ $(MECO_BUILD)/eqcheck/equivalent: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SR
 MECO_EQ_BAD_DIR = $(shell realpath -m build)/meco/eqcheck_bad
 MECO_SWAPPED := $(MECO_CHECKS)/meco_swapped.v
 
-eqcheck-meco-bad: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied $(MECO_PATCH)/commands.txt \
+equiv-meco-bad: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied $(MECO_PATCH)/commands.txt \
 		tools/eq_netlist.py tools/eq_ladder.py tests/cases/swap_pins.py
 	@mkdir -p $(MECO_CHECKS)
 	set -- $$(awk '$$1 == "connect" && $$4 == "pin" && $$5 ~ /^\{u_port_dsp0\.fill_q\[[12]\]\}$$/ \
 		{gsub(/[{}]/, "", $$2); pins[$$2] = pins[$$2] " " $$3; count[$$2]++} \
 		END {for (cell in count) if (count[cell] == 2) {print cell pins[cell]; exit}}' $(MECO_PATCH)/commands.txt); \
-		test $$# -eq 3 || { echo "eqcheck-meco-bad: no patch cell reads both fill bits"; exit 1; }; \
+		test $$# -eq 3 || { echo "equiv-meco-bad: no patch cell reads both fill bits"; exit 1; }; \
 		$(PYTHON) tests/cases/swap_pins.py $(MECO_NETLIST) $(MECO_SWAPPED) $$1 $$2 $$1 $$3
 	$(call equivalence_inputs,$(MECO_SWAPPED),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_BAD_DIR),$(MECO_EQ_SPARES))
 	@cd $(MECO_EQ_BAD_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -o "Verdict: [A-Z-]*" run.log; \
-		if [ $$status -ne 1 ]; then tail -3 run.log; echo "eqcheck-meco-bad: exit $$status, where a difference must be found"; exit 1; fi
+		if [ $$status -ne 1 ]; then tail -3 run.log; echo "equiv-meco-bad: exit $$status, where a difference must be found"; exit 1; fi
 	@grep "Found difference for" $(MECO_EQ_BAD_DIR)/run.log | sed 's/^.*\[eqcheck\] //'
 	@echo "the proof finds the traded pins, as it should"
