@@ -230,8 +230,156 @@ for {set index 0} {$index < $spare_count} {incr index} {
     }
     lappend spares $name
 }
+
+# Drivers of the added leaves, a setting of the level (MARB_ADDED_LEAF_DRIVERS)
+# The register file and spare leaves above hang on the parent nets of
+# standing leaves, which the tree builder sized for its own loads. With them,
+# one such net of marb_1g went from 17 to 29 loads across 55 um, its buffer
+# took 50 ps with a 108 ps edge, and every leaf on it came late: the latest
+# register file clock pin and the spare leaves that the ECO loads. The level
+# may name kinds of added leaf, spare or register_file: the added leaves of
+# those kinds on each parent net then get a driver of their own, which takes
+# them off the parent net, so that the standing leaves keep the load that the
+# tree was built for and the ECO's load on a spare leaf no longer reaches
+# them. Each driver is judged on the propagated tree, timed again on
+# estimated wires: it hangs on the parent net or on the net above it, as
+# one of the tree's buffers, and takes the place and master whose mean sink
+# arrival at SS lies nearest to the median arrival of the register clock
+# pins, or for spare leaves MARB_SPARE_LEAF_ADVANCE ps ahead of it, since
+# the ECO's moved flops load them later.
+set added_drivers {}
+set driven_kinds [expr {[info exists ::env(MARB_ADDED_LEAF_DRIVERS)] ? $::env(MARB_ADDED_LEAF_DRIVERS) : ""}]
+foreach kind $driven_kinds {
+    if {$kind ni {spare register_file}} {
+        error "clock tree: MARB_ADDED_LEAF_DRIVERS names $kind, where spare and register_file are known"
+    }
+}
+
+# Clock pins behind a set of leaf buffers
+proc leaf_sinks {leaves} {
+    set pins {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $driven_kinds] > 0} {
+    set groups [dict create]
+    set kind_of [dict create]
+    if {"register_file" in $driven_kinds} {
+        foreach name $macro_leaves {
+            dict set kind_of $name register_file
+        }
+    }
+    if {"spare" in $driven_kinds} {
+        foreach name $spares {
+            dict set kind_of $name spare
+        }
+    }
+    # Each kind is grouped apart, by parent net
+    dict for {name kind} $kind_of {
+        set inst [$block findInst $name]
+        dict lappend groups [list $kind [[[$inst findITerm A] getNet] getName]] $inst
+    }
+    set advance [expr {[info exists ::env(MARB_SPARE_LEAF_ADVANCE)] ? $::env(MARB_SPARE_LEAF_ADVANCE) : 0.0}]
+    set candidates {}
+    foreach master_name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        lappend candidates [[ord::get_db] findMaster $master_name]
+    }
+    set new_drivers {}
+    set index 0
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key kind parent_name
+        set members [dict get $groups $key]
+        set parent [$block findNet $parent_name]
+        set driver ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock tree: the parent net $parent_name of an added leaf has no buffer driving it"
+        }
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            lassign [location $member] member_x member_y
+            set x [expr {$x + $member_x / [llength $members]}]
+            set y [expr {$y + $member_y / [llength $members]}]
+        }
+        set name clock_added_leaf_driver_$index
+        set net [add_leaf $driver $name $x $y]
+        foreach member $members {
+            set pin [$member findITerm A]
+            $pin disconnect
+            $pin connect $net
+        }
+        lappend new_drivers [list $name $kind $parent $members]
+        lappend added_drivers $name
+        incr index
+    }
+
+    # The propagated tree on estimated wires
+    set ::clock_tree_built 1
+    read_sdc $::env(MARB_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "clock tree: register clock pins at %.1f to %.1f ps at SS on estimated wires, median %.1f ps" \
+        [lindex $arrivals 0] [lindex $arrivals end] $median]
+
+    foreach entry $new_drivers {
+        lassign $entry name kind parent members
+        set inst [$block findInst $name]
+        set target [expr {$kind eq "spare" ? $median - $advance : $median}]
+        set above [[$inst findITerm A] getNet]
+        set sinks [leaf_sinks $members]
+        set best ""
+        foreach net [list $parent $above] {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $net
+            foreach master $candidates {
+                $inst swapMaster $master
+                estimate_parasitics -placement
+                set mean [mean_arrival $sinks]
+                if {$best eq "" || abs($mean - $target) < $best_error} {
+                    set best [list $net $master $mean]
+                    set best_error [expr {abs($mean - $target)}]
+                }
+            }
+        }
+        lassign $best net master mean
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $net
+        $inst swapMaster $master
+        puts [format "clock tree: %s drives %d %s leaves taken off %s, on %s as %s, sinks at %.1f ps against %.1f ps" \
+            $name [llength $members] $kind [$parent getName] [$net getName] [$master getName] $mean $target]
+    }
+    estimate_parasitics -placement
+}
 global_connect
-set_dont_touch [get_cells [concat $spares $macro_leaves]]
+set_dont_touch [get_cells [concat $spares $macro_leaves $added_drivers]]
 puts [format "clock tree: %d spare leaves at %.2f um pitch south of the ECO band, %d register clock pins each, room for %d of the %d flops that the ECO moves" \
     $spare_count $spare_pitch $spare_sinks [expr {$spare_count * $spare_room}] [llength $eco_flops]]
 
