@@ -1,11 +1,11 @@
 # Orchha-MARB
 .PHONY: all ci ci-signoff ci-signoff-meco ci-signoff-1g early-signoff-levels early-signoff-eco \
-	early-signoff-meco signoff signoff-quick
+	early-signoff-meco early-signoff-1g-eco signoff signoff-quick
 
 all: place
 
-# LEVEL=marb_1g builds the 1.0 GHz speed grade in a folder of its own; the
-# 1g-* targets below set it.
+# LEVEL=marb_1g builds the 1.0 GHz speed grade in a folder of its own, and
+# its top-level ECO, marb_1g_eco, beside it; the 1g-* targets below set it.
 ifeq ($(LEVEL),marb_1g)
 include tools/marb_1g.mk
 endif
@@ -61,10 +61,10 @@ early-signoff-meco: $(MECO_SYNTH)/marb.v
 # levels' runs may go side by side (SIGNOFF_JOBS=-j2), each on a share of the
 # cores; three at once need more memory than 47 GB.
 # marb_1g had targets of its own until it passed sign-off, and then joined
-# SIGNOFF_LEVELS.
-LEVELS := marb marb_eco marb_meco marb_1g
+# SIGNOFF_LEVELS. marb_1g_eco has its own (signoff-1g-eco) until it passes.
+LEVELS := marb marb_eco marb_meco marb_1g marb_1g_eco
 SIGNOFF_LEVELS := marb marb_eco marb_meco marb_1g
-.PHONY: signoff release build-levels $(addprefix signoff-,$(LEVELS)) $(addprefix release-,$(LEVELS))
+.PHONY: signoff release build-levels signoff-1g signoff-1g-eco $(addprefix signoff-,$(LEVELS)) $(addprefix release-,$(LEVELS))
 SIGNOFF_JOBS ?= -j1
 SIGNOFF_CORES ?= -j 8
 MARB_1G = $(MAKE) --no-print-directory LEVEL=marb_1g
@@ -75,10 +75,12 @@ OWN_CHECKS_marb := $(OWN_CHECKS)
 OWN_CHECKS_marb_eco = $(ECO_OWN_CHECKS)
 OWN_CHECKS_marb_meco = $(MECO_OWN_CHECKS)
 OWN_CHECKS_marb_1g := $(OWN_CHECKS) check-random-start
+OWN_CHECKS_marb_1g_eco = $(ECO_1G_OWN_CHECKS)
 CHECK_MAKE_marb := $(MAKE)
 CHECK_MAKE_marb_eco := $(MAKE)
 CHECK_MAKE_marb_meco := $(MAKE)
 CHECK_MAKE_marb_1g := $(MARB_1G)
+CHECK_MAKE_marb_1g_eco := $(MARB_1G)
 
 build-levels:
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(MECO_BUILD)
@@ -88,6 +90,9 @@ build-levels:
 ifneq ($(filter marb_1g,$(SIGNOFF_LEVELS)),)
 	rm -rf build/marb_1g
 	$(MARB_1G) flow-all
+endif
+ifneq ($(filter marb_1g_eco,$(SIGNOFF_LEVELS)),)
+	$(MARB_1G) eco
 endif
 
 signoff:
@@ -104,6 +109,13 @@ signoff-1g:
 	rm -rf build/marb_1g
 	$(MARB_1G) flow-all
 	$(MAKE) signoff-marb_1g
+
+# marb_1g_eco, the top-level ECO of marb_1g, on marb_1g's routed database,
+# then its own checks and every group of signoff, recorded
+signoff-1g-eco:
+	rm -rf build/marb_1g/eco
+	$(MARB_1G) eco
+	$(MAKE) signoff-marb_1g_eco
 
 # A level's own checks, then signoff with the options given
 # $(1) level, $(2) signoff's options
@@ -130,6 +142,11 @@ signoff-quick:
 # (1g-synth, 1g-place, 1g-flow-all, 1g-check-skew, and so on).
 1g-%:
 	$(MARB_1G) $*
+
+# Early sign-off of marb_1g_eco on marb_1g's synthesized netlist
+early-signoff-1g-eco:
+	$(MARB_1G) synth
+	$(SIGNOFF) run signoff/marb_1g_eco.toml $(CI_CORES) --early build/marb_1g/flow/synth/marb.v --out build/signoff/early_1g_eco
 
 # Early sign-off of marb_1g on its synthesized netlist
 early-signoff-1g:

@@ -25,6 +25,43 @@ proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+source [file join [file dirname [info script]] .. flow path_kind_list.tcl]
+
+# The clock window at SS on the current parasitics: the earliest and latest
+# register clock pins of clk, clock gates aside, and each spare leaf of the
+# base with its register loads, its edge and its latest sink
+proc report_clock_window {label} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+            lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        }
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    puts [format "eco: %s clock window at SS: %.1f to %.1f ps, skew %.1f ps, earliest %s, latest %s" \
+        $label $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_spare_leaf* [$inst getName]]} {
+            continue
+        }
+        set loads 0
+        set last 0.0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+                set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                set last [expr {max($last, $arrival)}]
+            }
+        }
+        set output [get_pins [$inst getName]/Y]
+        puts [format "eco: %s spare leaf %s: %d loads, input %.1f ps, edge %.1f ps, latest sink %.1f ps" \
+            $label [$inst getName] $loads [get_property [get_pins [$inst getName]/A] arrival_max_rise] \
+            [get_property $output slew_max_rise] $last]
+    }
+}
+
 proc report_slack {label} {
     foreach corner {slow fast} {
         puts [format "eco: %s %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label $corner \
@@ -686,6 +723,8 @@ proc repair_hold {} {
 # and a repair here resized over 2,000 cells.
 estimate_parasitics -global_routing
 report_slack moved
+path_kind_report "eco: moved " [path_kinds]
+report_clock_window moved
 
 # The scan enable and the scan links of the moved flops now run far, and
 # their nets are constant or untimed in the functional mode. The case
@@ -794,6 +833,8 @@ puts [format "eco: %d cells added, %d moved, %d resized in place, %d removed: %.
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_slack final
+path_kind_report "eco: final " [path_kinds]
+report_clock_window final
 report_clock_skew -clocks clk
 puts "eco: [expr {[clock seconds] - $start_time}] s"
 

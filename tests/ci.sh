@@ -47,18 +47,30 @@ marb() {
     fi
 }
 
+# marb_1g's synthesized netlist, then the early sign-off of marb_1g and of
+# its top-level ECO, marb_1g_eco, which both read it
+marb_1g() {
+    if step 1g-synth; then
+        chain early-signoff-1g &
+        chain early-signoff-1g-eco &
+        wait
+    else
+        not_run 1g-synth early-signoff-1g early-signoff-1g-eco
+    fi
+}
+
 marb &
 chain ci-signoff &
 chain ci-signoff-meco early-signoff-meco &
 chain ci-signoff-1g &
-chain 1g-synth early-signoff-1g &
+marb_1g &
 chain queue-states queue-states-bad check-floorplan-bad &
 wait
 
 # A step that left no result, because its chain stopped, counts as failed.
 every_step=(place early-signoff ci-checks equivalence check-floorplan check-xprop check-scan check-scan-bad
     early-signoff-eco ci-signoff ci-signoff-meco early-signoff-meco ci-signoff-1g 1g-synth early-signoff-1g
-    queue-states queue-states-bad check-floorplan-bad)
+    early-signoff-1g-eco queue-states queue-states-bad check-floorplan-bad)
 for name in "${every_step[@]}"; do
     if [ ! -f "build/ci/$name.result" ]; then
         echo "$name left no result" > "build/ci/$name.log"
