@@ -74,7 +74,7 @@ Running it
 ``make eco`` builds the base if needed, runs the script into
 ``build/eco/`` and merges the GDS. ``make eco-checks`` runs the ECO's own
 checks (core skew in both modes at SS and FF, the downstream margin at
-588 ps, pins and changed cells against the base), and ``make eqcheck-eco``
+588 ps, pins and changed cells against the base), and ``make equiv-eco``
 proves the netlist against the RTL. ``make signoff-eco`` runs all of these
 and then the sign-off of the level ``marb_eco`` (``signoff/marb_eco.toml``).
 The trial on the present base is recorded in ``runs/eco_trial.rst``.

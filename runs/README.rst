@@ -14,6 +14,12 @@ layout in marb_1g_routed.png (``make 1g-picture-routed``), and the figures of
 the last whole sign-off of each level in signoff.csv, which
 ``signoff run --record`` writes.
 
+Since release 1.3 the records, the earlier ones included, name the
+equivalence targets by their new names, ``make equivalence``,
+``make equiv-eco``, ``make equiv-meco`` and ``make equiv-meco-bad``,
+where each one's old name had the equivalence checker's name in place of
+``equivalence`` or ``equiv``.
+
 .. list-table::
    :header-rows: 1
 
@@ -437,3 +443,90 @@ the last whole sign-off of each level in signoff.csv, which
      - 16,481
      - 100,285 (1,992 spares)
      - 2
+
+Checks of every landing
+-----------------------
+
+``make ci`` runs the checks of every landing, in six chains side by side
+(``tests/ci.sh``): the sign-off command's lock, design, bench, coverage and
+mutant checks on marb, on marb_meco's patched copy and on marb_1g (whose
+bench runs at 1.0 ns); the early sign-off of marb_eco and marb_meco on their
+synthesized netlists, and of marb_1g on its synthesis at 1.0 ns; synthesis
+and the flow through placement with its own checks (unconstrained
+endpoints, constraints that match nothing, macro legality, supply
+connections), the equivalence proof of the placed netlist against the RTL,
+the early sign-off run on the placed DEF, the floorplan check (and its run
+on a bad input, which must fail), the four-state simulation of the control
+outputs, the scan shift through every chain (and a broken chain, which must
+fail), and the request queue's state search (and a caught mutant, which it
+must find). CI calls it from ``.ci/run``. It ends with a line
+``N passed, N failed``. In a clean clone of ``7d76e05`` with an empty HOME,
+``.ci/run`` passed all 18 steps in 11 min 28 s, beside the start of the
+release run and a sign-off run; the longest chain was marb_1g's bench,
+coverage and mutants (613 s) and marb's (621 s).
+
+Targets
+-------
+
+The other targets of the Makefile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make place``, ``make route``, ``make gds``
+     - the base through detailed placement, detailed routing, the merged GDS
+   * - ``make eco``
+     - the ECO script on the routed base, into build/eco, with its GDS
+   * - ``make eco-checks``, ``make equiv-eco``
+     - the ECO's own checks (skew, downstream margin, pins and changed
+       cells, spares, unloaded buffers) and the equivalence proof of its
+       netlist
+   * - ``make meco``, ``make meco-checks``, ``make equiv-meco``
+     - the metal-only revision on marb_eco's routed database, into
+       build/meco, with its GDS and the record of the spares used; its own
+       checks (skew, downstream margin, the metal-only floorplan check,
+       scan shift, four-state run, VERSION bit proof) and the equivalence
+       proof against the patched RTL (``make equiv-meco-bad`` must fail)
+   * - ``make check-spares``, ``make check-unloaded``
+     - every spare of the plan there, free and tied, its flops on ungated
+       clk leaves; no buffer without a load (each with a ``-bad`` run that
+       must fail)
+   * - ``make check-skew``, ``make check-eco-ports``, ``make check-eco-flops``
+     - the base's own timing checks: core skew, the downstream margin at
+       the ECO's 50% (588 ps, 500 ps for marb_1g), and the 150 ps provision
+       at the cam2 and cam3 port flops (``make check-eco-flops-bad`` must
+       fail)
+   * - ``make signoff``
+     - every level from an empty build folder: the flow, the ECO, the
+       metal-only ECO and marb_1g's flow, then each level's own checks and
+       sign-off, each recorded in runs/signoff.csv
+   * - ``make release``
+     - every level built again from an empty build folder, then each
+       level's own checks and sign-off once under the release bars, where
+       an open item fails and every figure must match the record of an
+       earlier ``make signoff`` of the same commit. Three sign-off runs side
+       by side ran out of 47 GB of memory twice: give
+       ``SIGNOFF_JOBS=-j2 SIGNOFF_CORES="-j 4"``
+   * - ``make 1g-TARGET``, ``make signoff-1g``
+     - any flow or check target for marb_1g, the 1.0 GHz speed grade, in
+       build/marb_1g (``make 1g-flow-all``, ``make 1g-check-skew`` and so
+       on); ``make signoff-1g`` builds it from an empty folder and signs it
+       off alone
+   * - ``make path-kinds``, ``make 1g-path-kinds``
+     - the worst setup path of each kind (grant loop, camera read ready,
+       downstream, register files, ports) at the stage ``PATH_STAGE``
+   * - ``make handoff``
+     - the hand-off views of all four levels in build/handoff (GDS, LEF
+       abstract, netlist, SPEF and timing models at SS and FF, standalone
+       SDC of each mode and corner, the routed database), each read back
+       once
+   * - ``make model``
+     - the two Murphi models of the reorder protocol (outside CI)
+   * - ``make queue-states``
+     - the proof that the two surviving request-queue mutants never change
+       what the arbiter sees, over every state that the port's credits
+       allow (about 25 s, also in CI)
+   * - ``make hold-census``
+     - the hold buffers of the routed base by kind of path and by stage

@@ -5,7 +5,7 @@ The ECO (``make eco``, ``eco/marb_eco.tcl``) was run on a base built from
 commit 6b0304b with ``make flow-all``, which holds the band along the north
 edge and the 22 spare clock leaves of commit eca6c2d. The ECO script is that
 of commit ea239ff. Its own checks (``make eco-checks``) and the proof
-(``make eqcheck-eco``) followed. The base had 98,096 logic cells (fill,
+(``make equiv-eco``) followed. The base had 98,096 logic cells (fill,
 decap and taps aside), setup +64.7 ps at SS and hold +13.6 ps at FF.
 
 Result

@@ -134,7 +134,7 @@ standalone SDCs timed the ports within 0.001 ps of the sourced ones at
 0.006 ps in shift at SS for one level. Every model's clock-to-output arcs
 are faster at FF than at SS, each corner's model written in a session of
 its own. The equivalence checker's proof of marb_meco's netlist
-(``make eqcheck-meco``) ran in the release run and gave EQUIVALENT.
+(``make equiv-meco``) ran in the release run and gave EQUIVALENT.
 
 Not run here: sign-off's ``lvs`` and ``drc`` groups on these GDS files
 (the release run's sign-off read the same layouts' GDS), and a comparison
@@ -265,7 +265,7 @@ Not run or not passing here: sign-off's ``lvs`` and ``drc`` groups on the
 new GDS files, and a comparison of the marb_eco and marb_meco GDS files
 layer by layer, so the changed layers rest on the DEFs. The equivalence
 proof of marb_meco's netlist against the patched RTL
-(``make eqcheck-meco``) ended without a proof in the build that this run
+(``make equiv-meco``) ended without a proof in the build that this run
 copied, so marb_meco's netlist is not proved equivalent here. The sign-off
 runs of the three levels read their own build, whose marb_meco GDS is the
 older file with 31/0 until ``make meco`` merges it again.

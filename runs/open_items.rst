@@ -1,0 +1,97 @@
+Open items
+==========
+
+Release 1.2 is signed off at ``7d76e05``: one ``make release`` in a clean
+clone gave SIGNOFF PASS for all four levels under the release bars with
+every own check passing (runs/release12.rst), and there is no
+signoff/pending file. The commits of release 1.2 after ``7d76e05`` change
+records and documents only. CI (``.ci/run``) in a clean clone of
+``7d76e05`` with an empty HOME passed 18 of 18 steps in 11 min 28 s. What
+stays open, and the weaknesses that the runs show:
+
+* marb_1g_eco (release 1.3): in progress; see runs/marb_1g_eco.rst.
+* marb_meco's record is release 1.1's; three sign-off runs side by side do
+  not fit in memory, so it was not recorded again beside the release run.
+  Its layout is the same file byte for byte, and its run under the release
+  bars matched every recorded figure.
+* The locked limits of marb_eco and marb_meco now hold the downstream
+  port at 588 ps, the requirement's budget after the ECO, where they kept
+  the base's 470 ps as a floor before. Their constraints already used
+  588 ps, so no layout changed, and their sign-off runs under the release
+  bars judge them against it. That open item is closed.
+* marb_1g closes at 1.0 GHz with the base's flow and settings alone
+  (runs/marb_1g_layout.rst): +37.5 ps of setup at SS and +7.1 ps of hold at
+  FF. Its core skew at SS is 75.8 ps of the 80 ps allowed, the thinnest
+  of its margins, and its worst paths are the camera read-ready fan-out and
+  the register file read addresses, whose timing views are typical only.
+* marb_1g is laid out ready for the SoC floorplan's ECO (downstream margin
+  at 500 ps +48.2 ps, port flops 236.2 and 165.5 ps against 150 ps), but
+  that ECO is not part of release 1.2, and the 1 GHz part on the reworked
+  floorplan needs it.
+* The first layout of marb_1g failed sign-off's equivalence on eight
+  registers: the scan restitch moved a buffer that a placement repair had
+  shared between a scan output and functional loads. The restitch is
+  mended and marb's layout is unchanged by it (runs/marb_1g_layout.rst).
+  The project's own equivalence proof runs on the placed netlist only, so
+  it did not see the fault, which arose at the clock tree stage;
+  sign-off's equivalence of the final netlist is what caught it.
+* The clock-leaf walk stands in both eco/marb_eco.tcl and
+  flow/cts_finish.tcl. marb_1g runs the shared flow scripts and needed no
+  walk of its own, so it adds no third copy; the two released copies stay,
+  since merging them changes released scripts.
+* marb_eco and marb_meco keep thin setup and hold margins: +17.3 and
+  +14.9 ps at SS, +9.0 and +8.2 ps at FF. The worst setup
+  paths run from a camera input through logic to a port flop, which lies
+  outside the 150 ps provision of the cam2 and cam3 port flops (a
+  register-to-register rule).
+* The register file has only a typical timing view, and its power is
+  Liberty's at the workload plus the specification's 2.0 mW (2.4 mW for
+  marb_1g), so paths through it and the drop figures are estimates.
+* Sign-off's DRC runs its deck on 97 of the die's 484 windows, drawn by
+  seed, and leaves markers in rules that stock blocks break too unjudged.
+  The register file is a black box there.
+* The router of the layout tool keeps 1,776 markers at the notch-edge pins
+  that sign-off's routing check does not find (runs/notch_markers.rst).
+* A capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) is not a timed
+  mode of its own.
+* The spare flops can't be dont_touch, since the tree builder stops on such
+  a flop, so the flow's repairs size them or swap their threshold like any
+  other flop; 216 of the 218 end as RVT ``SDFHx1`` where the plan makes
+  them LVT. A patch takes a spare flop as it stands.
+* The unpatched bench, which marb, marb_eco and marb_1g run, tests read
+  hold on dsp0 and on each reorder slot of cam1 only, so a fault in one
+  slot of another port would pass it; such a fault survives as mutant 108
+  (``u_rob_cam0.unread_due``, one slot of cam0 that never brings read
+  hold) in marb's and marb_1g's runs. The patched bench of marb_meco tests
+  read hold in each of the 96 slots of the six ports, fails when a case
+  misses its slot, and catches 108 (eco/marb_meco/README.rst). The
+  testbench is locked for release 1.2, so that the function cannot drift
+  while marb_1g's timing is closed, and the slot sweep reaches the base's
+  bench only when a later functional release renews the lock.
+* In a four-state simulation of the RTL, every port's ``bvalid`` and what
+  follows from it go unknown when the NoC drives ``dn_bid`` unknown while
+  ``dn_bvalid`` is low, as the AXI4 rules allow: the south-edge unit routes
+  a B response by shifting the valid bit by the ID, and a shift by an
+  unknown amount is unknown even for a 0. The routed netlist stays known
+  in the same run (runs/xprop_idle_ids.rst). The four-state check drives
+  known IDs and sign-off's bench runs in two states, so neither sees it; a
+  chip's own four-state simulation of the RTL would.
+* The hand-off views (runs/handoff.rst): the abstract has no OVERLAP shape,
+  since the kit's technology LEF has no such layer; the models were read
+  back by OpenSTA only; the register file cell is empty in the GDS. Timed
+  flat at FF in a small top with the hand-off netlist and SPEF, hold at
+  each register-to-register endpoint of every level moved by at most
+  0.1 ps against the block alone (runs/handoff.rst); that top drives
+  ``clk`` as the block's constraints do and has no clock wire of its own,
+  so the chip should still time the block's hold flat.
+  Release 1.2's views of all four levels were written from its release
+  run's databases, with every read-back passing and ``make handoff-bad``
+  failing each one on its bad input (runs/handoff.rst).
+* The branch of the ring station that waits for an earlier acknowledge to
+  fall (rtl/marb_ring_station.sv line 88) is not covered, and cannot be
+  reached at the specified clock frequencies.
+
+The RTL of the 1.0 function was frozen at commit ``5da0be0``. Release 1.1
+changed it structurally at ``fdab7da`` (cut points and metal-programmable
+VERSION bits, which the equivalence checks prove keep the 1.0 function),
+and the 1.1 function stands only in the patches of eco/marb_meco/.
