@@ -16,19 +16,19 @@ marb,timed_endpoints,111664
 marb,wire_length_um,784698
 marb_1g,bench_grants_per_cycle,1
 marb_1g,bench_rd_gbps,16
-marb_1g,cell_area_um2,16481.4
+marb_1g,cell_area_um2,16446.1
 marb_1g,core_area_um2,46656
 marb_1g,die_area_um2,47593.8
 marb_1g,excepted_endpoints,188
 marb_1g,exceptions,17
-marb_1g,hold_slack_ns,0.00711
+marb_1g,hold_slack_ns,0.002515
 marb_1g,max_delays_ns,6
 marb_1g,period_ns,1
-marb_1g,power_mw,124.953
-marb_1g,setup_slack_ns,0.037496
+marb_1g,power_mw,124.989
+marb_1g,setup_slack_ns,0.071716
 marb_1g,synth_cells,78363
 marb_1g,timed_endpoints,111664
-marb_1g,wire_length_um,798220
+marb_1g,wire_length_um,797246
 marb_eco,bench_grants_per_cycle,1
 marb_eco,bench_rd_gbps,13.605
 marb_eco,cell_area_um2,16516.5
