@@ -33,11 +33,11 @@ handoff_cells_ff = $(filter %_SEQ_RVT_FF_nldm_220123.lib %_INVBUF_RVT_FF_nldm_22
 # revisions take their databases from their own ECO rules. These names are
 # read when a rule runs (second expansion), so they may be set after this
 # file is included.
-HANDOFF_ALL_LEVELS := marb marb_eco marb_meco marb_1g
+HANDOFF_ALL_LEVELS := marb marb_eco marb_meco marb_1g marb_1g_eco
 
 # make handoff leaves out a level in HANDOFF_PENDING until it passes
 # sign-off, and make handoff-LEVEL still builds its views.
-HANDOFF_PENDING :=
+HANDOFF_PENDING := marb_1g_eco
 HANDOFF_LEVELS ?= $(filter-out $(HANDOFF_PENDING),$(HANDOFF_ALL_LEVELS))
 
 marb_DESIGN := marb
@@ -78,6 +78,17 @@ marb_1g_GDS := $(MARB_1G_RESULTS)/6_final.gds
 marb_1g_SDC_func := constraints/marb_1g_func.sdc
 marb_1g_SDC_shift := constraints/marb_1g_shift.sdc
 marb_1g_CORE_PERIOD := 1000
+
+# The top-level ECO of marb_1g, from its own build folder (make 1g-eco), with
+# the downstream port at 500 ps
+MARB_1G_ECO_RESULTS := build/marb_1g/eco/orfs/results/asap7/marb/eco
+marb_1g_eco_DESIGN := marb
+marb_1g_eco_ODB := $(MARB_1G_ECO_RESULTS)/6_final.odb
+marb_1g_eco_DEF := $(MARB_1G_ECO_RESULTS)/6_final.def
+marb_1g_eco_GDS := $(MARB_1G_ECO_RESULTS)/6_final.gds
+marb_1g_eco_SDC_func := constraints/marb_1g_func_eco.sdc
+marb_1g_eco_SDC_shift := constraints/marb_1g_shift.sdc
+marb_1g_eco_CORE_PERIOD := 1000
 
 .SECONDEXPANSION:
 .PHONY: handoff handoff-bad
