@@ -282,3 +282,50 @@ row gives the fix as it now stands.
      - Every own check that simulates the core clock takes its period from
        the level's design file (random starts and the four-state run).
      - ``make 1g-check-random-start`` and ``make 1g-check-xprop`` at 1.0 ns
+   * - 32
+     - The plan kept the ECO's skew in the window by choosing spare leaves
+       whose arrival lies inside the base's sink window, but every spare
+       leaf already drives base registers, so the rule rejects nothing.
+       The recorded ECO runs on ``marb`` moved the skew at SS by -5.7 to
+       +14.8 ps through the moved flops' load on the parent nets, and
+       ``marb_1g`` had 4.2 ps of room.
+     - serious
+     - Leaf choices are judged by the propagated tree timed again with the
+       new loads at SS and FF. The trial's skew after the move decides at
+       once whether ``marb_1g`` must be laid out again, then with a base
+       skew of at most 65 ps at SS.
+     - ``marb_1g_eco``'s own skew check at SS and FF in both modes; the
+       trial's record (``runs/marb_1g_eco.rst``): 89.9 ps at SS on release
+       1.2's ``marb_1g``, so ``marb_1g`` was laid out again, at 62.7 ps
+   * - 33
+     - The ECO could move more of the read-ready fan-out (the stage flops,
+       about 564 for cam2 and cam3), but the 22 spare leaves have room for
+       about 35 flops beyond the port flops, and the frozen tree can't gain
+       leaves; the rest would fall to late standing leaves and take most of
+       the 5% budget.
+     - serious
+     - The ECO only sizes, buffers and clones on the new routes, within the
+       frozen logic rule and the 5%. A fan-out miss goes to ``marb_1g``'s
+       layout.
+     - the trial's path record by kind; the ECO's change count check
+   * - 34
+     - A fix of ``marb_1g``'s layout in the shared flow scripts would build
+       ``marb`` with another tree, so ``marb_eco``'s database would no
+       longer match the released one.
+     - serious
+     - A ``marb_1g`` fix lives in its own settings (``flow/config_1g.mk``)
+       and is off by default in the shared scripts; ``marb``'s and
+       ``marb_eco``'s final DEFs must come out byte for byte as released. A
+       new ``marb_1g`` replaces release 1.2's, is signed off, recorded and
+       handed off anew.
+     - ``marb``'s and ``marb_eco``'s final DEF digests against release
+       1.2's, in the release record
+   * - 35
+     - The ECO reads only the functional constraints, so its hold repair
+       never sees the shift mode, while each moved flop's scan links now
+       join a spare leaf to base leaves across the clock window at FF.
+     - minor
+     - The trial reports hold in both modes; the ECO would repair the shift
+       mode where it misses, as a setting of the level.
+     - the trial's hold by mode (+6.4 ps at FF in both modes, so no shift
+       repair was needed); sign-off's hold in shift at FF

@@ -171,3 +171,101 @@ Lever 3 (the ready inputs' capture flops on early leaves) and lever 4 (a
 compact hub) were not needed, since neither the camera read-ready paths nor
 the loop showed wire as their limit. Lever 5, the loop's restructure, was
 not written.
+
+Release 1.3: the layout laid out again for the ECO
+--------------------------------------------------
+
+The trial of the top-level ECO on release 1.2's layout (``runs/marb_1g_eco.rst``)
+gave 89.9 ps of core skew at SS against 80 ps, and named the cause in this
+layout: the tree's hooks hang the register file and spare leaves on the
+parent nets of the nearest standing leaves, and one such net,
+``clknet_5_0__f_clk``, carried 29 loads with a 108 ps edge. The
+specification's route for that case is a new ``marb_1g`` from the same RTL
+with the cause fixed in its own settings and a base skew of at most 65 ps
+at SS, so that the recorded worst shift of the move (+14.8 ps) still fits.
+
+The fix is one hook in ``flow/cts_finish.tcl``, off unless the level's
+settings name it (``MARB_ADDED_LEAF_DRIVERS`` and ``MARB_SPARE_LEAF_ADVANCE``
+in ``flow/config_1g.mk``): the added leaves of the named kinds on each parent
+net get a driver of their own, so the standing leaves keep the load that the
+tree was built for and the ECO's load on a spare leaf no longer reaches
+them. ``marb``'s settings name none, and its final DEF is still
+``82e1abfbf750``. Each attempt was a full ``make 1g-flow-all`` in a folder
+of its own (about three and a half minutes), read with the skew of every
+register clock pin of ``clk`` at SS on extracted wires (the own check's
+measure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Drivers
+     - Core skew at SS
+     - What limited it
+   * - A
+     - register file and spare leaves, each group on a copy of its parent's
+       buffer on the net above the parent
+     - 68.2 ps, 235.9 to 304.1 ps
+     - the register file leaves of ``u_rob_dsp1`` and ``u_rob_cam1``, each
+       pair on a driver of its own, now came first (235.9 to 238.3 ps), and
+       the spare leaves of ``clknet_leaf_16_clk`` at 241 ps
+   * - B
+     - spare leaves alone, as in A
+     - 81.8 ps, 233.9 to 315.7 ps
+     - the spare leaves of ``clknet_leaf_16_clk`` came at 234 ps, while the
+       register files of ``u_rob_cam3`` stayed on the slow parent net
+       (313.9 and 315.8 ps)
+   * - C (kept)
+     - register file and spare leaves, each driver placed on the parent net
+       or the net above it and given the clock buffer (BUFx4f to BUFx16f)
+       whose mean sink arrival, timed on the propagated tree with estimated
+       wires, lies nearest the median register arrival, or 15 ps ahead of
+       it for spare leaves
+     - **62.7 ps** at SS, 251.3 to 314.0 ps; 42.2 ps at FF
+     - the gated branches' leaves (251 to 253 ps, as in release 1.2) and
+       the register files of ``u_rob_cam1`` (313.4 and 314.1 ps), whose
+       driver stayed on the parent net since the net above gave an earlier
+       arrival still further from the median
+
+The 15 ps advance of the spare leaves follows from the trial: a spare leaf
+with 60 sinks came 11 ps later than with 12, and its sinks spread over up
+to 16 ps more. Attempt C's hook report (``4_1_cts.log``)::
+
+   clock tree: register clock pins at 241.3 to 314.6 ps at SS on estimated wires, median 284.8 ps
+   clock tree: clock_added_leaf_driver_7 drives 9 spare leaves taken off clknet_5_0__f_clk, on clknet_leaf_20_clk as BUFx12f_ASAP7_75t_L, sinks at 281.3 ps against 269.8 ps
+   clock tree: clock_added_leaf_driver_8 drives 6 spare leaves taken off clknet_5_1__f_clk, on clknet_leaf_20_clk as BUFx12f_ASAP7_75t_L, sinks at 279.6 ps against 269.8 ps
+   clock tree: clock_added_leaf_driver_9 drives 7 spare leaves taken off clknet_leaf_16_clk, on clknet_leaf_9_clk as BUFx4f_ASAP7_75t_L, sinks at 266.2 ps against 269.8 ps
+
+``make 1g-flow-all`` at commit ``ed2078a`` (FLOW_THREADS=4) gave the same
+final DEF as attempt C at 8 threads (``e13428ba54d1``). Setup by kind at SS
+on the final database (``make 1g-path-kinds``), against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2
+     - Release 1.3
+   * - Grant loop
+     - +37.3 ps
+     - +86.1 ps
+   * - Camera read ready
+     - +37.2 ps
+     - +72.2 ps, ``cam3_rready`` to ``u_rob_cam3.stage[2][40]``
+   * - Downstream inputs / outputs, at 500 ps
+     - +52.8 / +48.2 ps
+     - +62.9 / +74.2 ps
+   * - Register files
+     - +29.0 ps
+     - +70.7 ps
+   * - Whole design
+     - +29.0 ps
+     - +62.9 ps, ``dn_awready`` to ``u_dn.u_aw_fifo.count[1]``
+
+The register files and the read-ready stages of ``u_rob_cam3`` were late
+clocks in release 1.2, which set both the skew and the worst setup paths;
+with their clocks in the window, every kind gained 10 to 50 ps. The own
+checks on the new layout: skew 62.7 / 42.2 ps at SS / FF in both modes, the
+downstream margin at 500 ps +62.9 ps, the port flops 243.0 ps after the
+capture flops and 159.6 ps into the launch flops (150 ps asked), SLVT
+1.97%, utilization 57.01%, and the scan shift and four-state run passed.

@@ -1,0 +1,192 @@
+marb_1g_eco: the top-level ECO of the 1.0 GHz grade
+=====================================================
+
+``marb_1g_eco`` is made from ``marb_1g`` as ``marb_eco`` is made from
+``marb``: the same script (``eco/marb_eco.tcl``) on the level's routed
+database, with the level's ECO constraints (``constraints/marb_1g_func_eco.sdc``,
+the downstream port at 500 ps) and build folder (``build/marb_1g/eco``),
+which ``tools/marb_1g.mk`` gives it (``make 1g-eco``). The script reads no
+setting that differs between the two ECOs. ``marb_eco`` built with it comes
+out byte for byte as released (final DEF ``a1fe93a86735``), and so do
+``marb`` (``82e1abfbf750``) and ``marb_meco`` (``79cfa1dca604``), rebuilt on
+commit ``e5e704e`` with ``make flow-all eco meco FLOW_THREADS=4``.
+
+Since commit ``e5e704e`` the ECO prints, before its repairs (on the
+estimates of the global routes) and at the end (on extracted wires), the
+worst setup path at SS of each kind (``flow/path_kind_list.tcl``: grant
+loop, camera read ready, the inputs of cam2 and cam3 that the move
+stretches, downstream in and out at 500 ps, register files, display and
+camera ports), the clock window of ``clk`` at SS with its earliest and
+latest register, and each spare leaf's loads, edge and latest sink. The
+skew at SS and FF in both modes is the own check ``make 1g-eco-skew``
+(``flow/clock_skew.tcl``) on the ECO's database, and hold by mode comes from
+sign-off.
+
+Trial on release 1.2's ``marb_1g``
+----------------------------------
+
+The ECO ran on ``marb_1g`` as released (release 1.2, final DEF
+``d46691658144``, copied from release 1.2's run), first with the script of
+commit ``8f577d9`` and again with that of ``e5e704e``, which adds the
+reports; both gave the final DEF ``693d7fd5583a``. Command::
+
+   make LEVEL=marb_1g FLOW_BUILD=build/rel12_1g/flow ECO_BUILD=build/trial12/eco \
+       FLOW_THREADS=4 -o <release 1.2's 6_final.odb> <the ECO's 6_final.odb>
+
+Excerpts of ``build/trial12/eco/eco.log``::
+
+   eco: 888 ports, 846 boundary flops, 1220 port buffers and inverters to move, 1501 buffers between them to remove
+   eco: 846 flops on 21 of 22 spare leaves and 0 on other leaves, 0 kept on base leaves that would be left empty, leaves of up to 60 register pins
+   eco: moved clock window at SS: 253.0 to 327.7 ps, skew 74.7 ps, earliest u_rob_cam1.g_resp[10].resp_entry[5]$_DFFE_PP_/CLK, latest u_rob_cam3.stage[0][102]$_DFFE_PP_/CLK
+   eco: 2424 cells added, 2136 moved, 290 resized in place, 1506 removed: 4.55% of 100297 base cells added or moved
+   eco: final slow: setup 13.6 ps (TNS 0.0 ps), hold 37.9 ps
+   eco: final fast: setup 190.6 ps (TNS 0.0 ps), hold 7.5 ps
+   eco: final clock window at SS: 252.1 to 342.0 ps, skew 89.9 ps, earliest u_rob_cam1.g_resp[10].resp_entry[11]$_DFFE_PP_/CLK, latest u_rob_cam3.stage[0][112]$_DFFE_PP_/CLK
+
+.. list-table:: Setup at SS by kind of path, trial on release 1.2's layout
+   :header-rows: 1
+
+   * - Kind
+     - Base (release 1.2, extracted)
+     - Before the ECO's repairs (global routes)
+     - After the ECO (extracted)
+   * - Grant loop
+     - +37.3 ps
+     - +12.6 ps
+     - +36.1 ps
+   * - Camera read ready
+     - +37.2 ps, ``cam3_rready`` to ``u_rob_cam3.stage[2][132]``
+     - -200.6 ps, ``cam3_rready`` to ``u_rob_cam3.stage[0][3]``
+     - +13.6 ps, ``cam2_rready`` to ``u_rob_cam2.stage[0][60]``
+   * - cam2 and cam3 inputs to the moved flops
+     - +37.2 ps (the read ready above)
+     - -330.9 ps, ``cam2_bready`` to ``u_port_cam2.bid[4]``
+     - +13.6 ps (the read ready above)
+   * - Downstream inputs, at 500 ps
+     - +52.8 ps
+     - +37.3 ps
+     - +47.7 ps
+   * - Downstream outputs, at 500 ps
+     - +48.2 ps
+     - +46.1 ps
+     - +43.9 ps
+   * - Register files
+     - +29.0 ps
+     - -41.0 ps
+     - +19.3 ps
+   * - Whole design
+     - +29.0 ps
+     - -550.2 ps, ``u_port_cam2.bresp[0]`` to ``cam2_bresp[0]``
+     - +13.6 ps
+
+The base column is ``flow/path_kinds.tcl`` on release 1.2's final database;
+the other two are the ECO's own reports. The figures are the router's timing
+with the constraints' derates, not sign-off's.
+
+.. list-table:: Skew, hold and changes, trial on release 1.2's layout
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 1.2)
+     - After the ECO
+   * - Core skew at SS, func and shift
+     - 75.8 ps, 251.9 to 327.6 ps (``u_rob_cam1`` response register to
+       ``u_rob_cam3``'s upper register file)
+     - **89.9 ps**, 252.1 to 342.0 ps (``u_rob_cam1`` response register to
+       ``u_rob_cam3.stage[0][112]``, a moved flop on spare leaf 8); limit 80
+   * - Core skew at FF, func and shift
+     - 56.3 ps
+     - 72.0 ps, 148.9 to 220.9 ps (``u_rob_cam0`` response register to the
+       same moved flop)
+   * - Hold at SS / FF, func (sign-off)
+     - +22.8 / +7.1 ps
+     - +37.3 / +6.4 ps
+   * - Hold at SS / FF, shift (sign-off)
+     - as func
+     - +37.3 / +6.4 ps
+   * - Cells added and moved
+     -
+     - 2,424 and 2,136, 4.55% of 100,297 (limit 5%)
+
+Hold in the shift mode, where each moved flop's scan links join a spare leaf
+to base leaves, met at +6.4 ps at FF, the same as the functional mode, so the
+ECO needs no hold repair in the shift mode and has no setting for one.
+
+The spare leaves after the ECO, at SS (the ECO's report; input is the
+arrival at the leaf buffer's input, edge its output slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Parent net (its loads)
+     - Register loads
+     - Input
+     - Edge
+     - Latest sink
+   * - 0 to 8
+     - ``clknet_5_0__f_clk`` (29)
+     - 9, 12, 11, 41, 47, 48, 47, 37, 60
+     - 268.8 to 278.0 ps (base 262.2 to 269.8)
+     - 17.5 to 66.1 ps
+     - 314.9 to 342.0 ps
+   * - 9 to 15
+     - ``clknet_leaf_16_clk`` (27)
+     - 60 each
+     - 231.2 to 233.7 ps (base 227.4 to 229.9)
+     - 57.8 to 65.3 ps
+     - 291.3 to 304.7 ps
+   * - 16 to 21
+     - ``clknet_5_1__f_clk`` (22)
+     - 60 each
+     - 250.7 to 251.7 ps (base 246.0 to 247.0)
+     - 52.6 to 57.6 ps
+     - 303.8 to 308.0 ps
+
+Sign-off of the trial (``signoff run signoff/marb_1g_eco.toml -j 4 --out
+build/signoff/trial1``, 69 minutes, not recorded) gave SIGNOFF FAIL, with 28
+groups passed (slack with 39 items, frozen with 10, equiv, lvs, drc, power,
+ir and routing among them) and two failed:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 4160 s
+           fail port_skew/func/SS/clk: 0.055343 ns (at most 0.05), u_rob_cam3.stage[0][112]$_DFFE_PP_/CLK at 0.3108, mean 0.2554; 48 of 4873 port registers over
+           fail slew/func/TT: 87.133 ps (at most 60), u_port_cam2.ar_push_req[60]$_DFF_P_/CLK; 182 of 26859 pins over
+           fail slew/shift/TT: 87.133 ps (at most 60), u_port_cam2.ar_push_req[60]$_DFF_P_/CLK; 182 of 26859 pins over
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.007428 hold_slack_ns=0.006365 ...
+
+The record error only says that ``marb_1g_eco`` had no recorded row yet.
+The clock failures are the skew's cause seen from two more sides: the moved
+flops on the late spare leaves stand 55 ps after the mean arrival of the
+port registers (50 ps allowed), and the far sinks of the spare leaves that
+the input flops chose for their early arrival (leaves 9 to 11 on
+``clknet_leaf_16_clk``, with sinks up to 47 um from the leaf:
+``u_port_cam2.ar_push_req[60]`` at x = 5.2 um hangs on leaf 10 at
+x = 52.6 um) see an 87 ps edge at TT (60 ps allowed). Sign-off's
+setup was +7.4 ps at SS (``cam2_bready`` to ``u_port_cam2.bid[0]``),
+6 ps less than the ECO's own timing.
+
+Cause
+-----
+
+The latest sinks after the move are moved flops on spare leaves 3 to 8,
+which hang on ``clknet_5_0__f_clk``. Reading the base's tree
+(``clkbuf_5_0__f_clk``, a BUFx12f at 27, 163 um) shows why: the tree's
+hooks hang every spare leaf and register file leaf on the parent net of the
+nearest standing leaf, and this net went to 29 loads across 55 um. Its
+buffer takes 50 ps with a 108 ps edge, so its leaves arrive at 262 to
+270 ps, the latest of the base, and the base's latest pins (the upper and
+lower register files of ``u_rob_cam3``, 324 and 328 ps) hang there too. The
+ECO then put 37 to 60 moved flops on each of these late spare leaves
+(11 ps more from the load, and sinks spread over up to 16 ps more along
+the band), and the parent's own arrival rose by 8 ps. The moved flops
+themselves, not the siblings, set the new latest pin. The skew room of
+4.2 ps in the base could not hold that, and the leaves of the other two
+parents, which arrive 20 to 40 ps earlier, have no room left: each already
+drives 60 registers, the fullest leaf of the base.
+
+The ECO cannot gain leaves or retime the frozen tree, so the fix goes to
+``marb_1g``'s layout (the specification's route for a base that leaves the
+ECO no room): see ``runs/marb_1g_layout.rst``, section "Release 1.3".
