@@ -189,3 +189,11 @@ eco-random-start:
 # level. marb_1g_eco's add the simulations and the bad copy of the proof.
 ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded equiv-eco
 ECO_1G_OWN_CHECKS := $(ECO_OWN_CHECKS) equiv-eco-bad eco-scan eco-xprop eco-random-start
+
+# Picture of the ECO's routed layout, drawn by openroad as the base's
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/routed.png
+
+$(ECO_BUILD)/routed.png: $(ECO_DEF) flow/picture.tcl
+	MARB_DEF=$(ECO_DEF) MARB_WIRES=1 MARB_PNG=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(ECO_BUILD)/picture_routed.log 2>&1
