@@ -896,8 +896,21 @@ A register-to-register stage has (1,000 - 35 - 80 - 30) / 1.05, about
 is laid out ECO-ready as the base is. Its layout is timed with the downstream
 budget at 500 ps, its downstream flops get no useful skew, and it keeps the
 north band, the spare clock leaves and the 150 ps provision at the cam2 and
-cam3 port flops. Its ECO is not part of release 1.2. The reset and crossing
-bounds are one period of 1,000 ps, and the scan ports take half of it.
+cam3 port flops. The reset and crossing bounds are one period of 1,000 ps,
+and the scan ports take half of it.
+
+Its ECO, ``marb_1g_eco`` (release 1.3), is made as ``marb_eco`` is made
+from the base: the same script on ``marb_1g``'s routed database, with
+``marb_1g``'s constraints and the downstream budget at 500 ps, the same pin
+map, frozen items and 5% limit, and the locked limits of
+``signoff/marb_1g_eco.limits.toml``. The move loads the spare clock leaves
+with 846 flops, so ``marb_1g``'s core skew must leave room for it: at most
+65 ps at SS in ``marb_1g``, against 80 ps after the ECO. For that,
+``marb_1g``'s settings give the register file and spare leaves that the
+tree's hooks add drivers of their own, off the parent nets of the tree
+builder, each placed on the parent net or the one above it and sized so
+that its sinks arrive at the median arrival of the register clock pins,
+the spare leaves 15 ps ahead of it. The base's settings give them none.
 
 The register files are taken at 2.4 mW each for the drop (the base's 2.0 mW
 scaled with the clock). The workload must give 16.0 GB/s, one 128-bit read
@@ -983,7 +996,7 @@ The move touches the boundary flops of two camera ports, 846 flops, and the
 buffers in front of them. At most 5% of the base's cells may be
 added or moved, and the ECO's own floorplan check counts them against the
 base's DEF. The ECO's other checks are the core skew in both modes at SS
-and FF and the downstream margin at 588 ps.
+and FF and the downstream margin at 588 ps (500 ps for ``marb_1g_eco``).
 
 Spare cells
 -----------
@@ -1388,7 +1401,8 @@ Sign-off
 ~~~~~~~~
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS (the
-base, the ECO, the metal-only revision and ``marb_1g``) and runs the
+base, the ECO, the metal-only revision, ``marb_1g`` and, once it has passed
+sign-off on targets of its own, ``marb_1g_eco``) and runs the
 sign-off command on each, with the limits of this specification. The project's own scripts cover what the command does not measure.
 The design is flat, so no timing across a hierarchy is needed.
 

@@ -15,9 +15,14 @@ synthesized netlist for the sign-off's equivalence check.
 How it works
 ------------
 
-``eco/marb_eco.tcl`` runs on the routed base database
-(``build/flow/orfs/results/asap7/marb/base/6_final.odb``), which it only
-reads. It finds every object by name, pin or position:
+``eco/marb_eco.tcl`` runs on the routed database of a level, which it only
+reads: ``marb``'s (``build/flow/orfs/results/asap7/marb/base/6_final.odb``)
+for ``marb_eco``, and ``marb_1g``'s
+(``build/marb_1g/flow/orfs/results/asap7/marb/base/6_final.odb``) for
+``marb_1g_eco``, the ECO of the 1.0 GHz grade. ``tools/eco.mk`` gives it the
+level's database, constraints and build folder as the flow does, and the
+script reads no setting that differs between the two. It finds every
+object by name, pin or position:
 
 #. The fill cells and the placement band that the base keeps along the
    north edge west of the notch are removed, and global routing starts in
@@ -66,7 +71,12 @@ reads. It finds every object by name, pin or position:
 
 The constraints are ``constraints/marb_func_eco.sdc`` (the functional mode
 with the downstream budget at 588 ps) and ``constraints/marb_shift.sdc``,
-which names ports only and needs no change.
+which names ports only and needs no change; for ``marb_1g_eco``
+``constraints/marb_1g_func_eco.sdc`` (500 ps) and
+``constraints/marb_1g_shift.sdc``. Before its repairs and at the end, the
+script prints the worst setup path at SS of each kind, the clock window of
+``clk`` with its earliest and latest register, and each spare leaf's loads,
+edge and latest sink (lines ``eco: moved ...`` and ``eco: final ...``).
 
 Running it
 ----------
@@ -75,6 +85,15 @@ Running it
 ``build/eco/`` and merges the GDS. ``make eco-checks`` runs the ECO's own
 checks (core skew in both modes at SS and FF, the downstream margin at
 588 ps, pins and changed cells against the base), and ``make equiv-eco``
-proves the netlist against the RTL. ``make signoff-eco`` runs all of these
+proves the netlist against the RTL. ``make signoff-marb_eco`` runs all of these
 and then the sign-off of the level ``marb_eco`` (``signoff/marb_eco.toml``).
 The trial on the present base is recorded in ``runs/eco_trial.rst``.
+
+``make 1g-eco`` runs the same script on ``marb_1g`` into ``build/marb_1g/eco/``,
+``make 1g-eco-checks`` and ``make 1g-equiv-eco`` run its checks, and ``make
+signoff-1g-eco`` builds it afresh and runs its own checks (those of
+``marb_eco``, the scan shift through every chain, the four-state run and the
+random-start resets at 1.0 ns, and the bad copy of the proof, ``make
+1g-equiv-eco-bad``) and the sign-off of ``marb_1g_eco``
+(``signoff/marb_1g_eco.toml``). Its trial and record are in
+``runs/marb_1g_eco.rst``.

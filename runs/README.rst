@@ -10,7 +10,8 @@ markers on the routed database, area the standard cells and macros in um2,
 and cells the placed instances without fill and taps. The routed layout of
 the last run of marb is in marb_routed.png (``make picture-routed``), its placement
 by unit in marb_units.png (``flow/unit_picture.py``), marb_1g's routed
-layout in marb_1g_routed.png (``make 1g-picture-routed``), and the figures of
+layout in marb_1g_routed.png (``make 1g-picture-routed``, release 1.3's
+layout), and the figures of
 the last whole sign-off of each level in signoff.csv, which
 ``signoff run --record`` writes.
 
@@ -442,6 +443,36 @@ where each one's old name had the equivalence checker's name in place of
      - 0 (sign-off)
      - 16,481
      - 100,285 (1,992 spares)
+     - 2
+   * - marb_1g_eco.rst (trial of the ECO on release 1.2's marb_1g, ``e5e704e``)
+     - ECO, own skew check failed (89.9 ps at SS); sign-off, not recorded, failed clocks (port skew 55.3 ps, clock edge 87.1 ps at TT)
+     - +7.4
+     - 0
+     - +6.4
+     -
+     - 0 (sign-off)
+     - 16,600
+     - 101,203
+     - 2
+   * - marb_1g_layout.rst (marb_1g release 1.3, attempts A and B)
+     - GDS, skew read: 68.2 and 81.8 ps at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2
+   * - marb_1g_layout.rst (marb_1g release 1.3, attempt C, ``ed2078a``)
+     - GDS, own checks, SIGNOFF PASS, recorded (skew 62.7 ps at SS)
+     - +71.7
+     - 0
+     - +2.5
+     - 0
+     - 0 (sign-off)
+     - 16,446
+     - 99,770 (1,992 spares)
      - 2
 
 Checks of every landing

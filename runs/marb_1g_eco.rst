@@ -158,6 +158,10 @@ ir and routing among them) and two failed:
    figures: ... setup_slack_ns=0.007428 hold_slack_ns=0.006365 ...
 
 The record error only says that ``marb_1g_eco`` had no recorded row yet.
+Sign-off's own figure for the core skew was 78.0 ps (``clock_skew_ns``),
+which its clocks group passed; the own check's 89.9 ps counts every register
+and register file clock pin of ``clk``, clock gates aside, and is the one
+that the specification's 80 ps is held to here.
 The clock failures are the skew's cause seen from two more sides: the moved
 flops on the late spare leaves stand 55 ps after the mean arrival of the
 port registers (50 ps allowed), and the far sinks of the spare leaves that
