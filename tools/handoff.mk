@@ -37,7 +37,7 @@ HANDOFF_ALL_LEVELS := marb marb_eco marb_meco marb_1g marb_1g_eco
 
 # make handoff leaves out a level in HANDOFF_PENDING until it passes
 # sign-off, and make handoff-LEVEL still builds its views.
-HANDOFF_PENDING := marb_1g_eco
+HANDOFF_PENDING :=
 HANDOFF_LEVELS ?= $(filter-out $(HANDOFF_PENDING),$(HANDOFF_ALL_LEVELS))
 
 marb_DESIGN := marb
