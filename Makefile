@@ -51,9 +51,9 @@ early-signoff-meco: $(MECO_SYNTH)/marb.v
 
 # Sign-off of every level
 # make signoff builds every level from an empty build folder (the flow to
-# GDS, the top-level ECO on it, the metal-only ECO on that, and marb_1g's
-# flow), then runs each level's own checks and every group of signoff, and
-# records its figures in runs/signoff.csv. make release builds the same way
+# GDS, the top-level ECO on it, the metal-only ECO on that, marb_1g's flow
+# and the top-level ECO on it), then runs each level's own checks and every
+# group of signoff, and records its figures in runs/signoff.csv. make release builds the same way
 # and runs each level's own checks and signoff once under the release bars,
 # under which an open item fails and every figure must match the record, so
 # its records come from an earlier make signoff of the same commit. A check
@@ -61,9 +61,10 @@ early-signoff-meco: $(MECO_SYNTH)/marb.v
 # levels' runs may go side by side (SIGNOFF_JOBS=-j2), each on a share of the
 # cores; three at once need more memory than 47 GB.
 # marb_1g had targets of its own until it passed sign-off, and then joined
-# SIGNOFF_LEVELS. marb_1g_eco has its own (signoff-1g-eco) until it passes.
+# SIGNOFF_LEVELS. marb_1g_eco had its own (signoff-1g-eco, which stays)
+# until it passed, and then joined them too.
 LEVELS := marb marb_eco marb_meco marb_1g marb_1g_eco
-SIGNOFF_LEVELS := marb marb_eco marb_meco marb_1g
+SIGNOFF_LEVELS := marb marb_eco marb_meco marb_1g marb_1g_eco
 .PHONY: signoff release build-levels signoff-1g signoff-1g-eco $(addprefix signoff-,$(LEVELS)) $(addprefix release-,$(LEVELS))
 SIGNOFF_JOBS ?= -j1
 SIGNOFF_CORES ?= -j 8

@@ -29,6 +29,21 @@ marb_1g,setup_slack_ns,0.071716
 marb_1g,synth_cells,78363
 marb_1g,timed_endpoints,111664
 marb_1g,wire_length_um,797246
+marb_1g_eco,bench_grants_per_cycle,1
+marb_1g_eco,bench_rd_gbps,16
+marb_1g_eco,cell_area_um2,16534.2
+marb_1g_eco,core_area_um2,46656
+marb_1g_eco,die_area_um2,47593.8
+marb_1g_eco,excepted_endpoints,188
+marb_1g_eco,exceptions,17
+marb_1g_eco,hold_slack_ns,0.012962
+marb_1g_eco,max_delays_ns,6
+marb_1g_eco,period_ns,1
+marb_1g_eco,power_mw,125.38
+marb_1g_eco,setup_slack_ns,0.012358
+marb_1g_eco,synth_cells,78363
+marb_1g_eco,timed_endpoints,111664
+marb_1g_eco,wire_length_um,930696
 marb_eco,bench_grants_per_cycle,1
 marb_eco,bench_rd_gbps,13.605
 marb_eco,cell_area_um2,16516.5
