@@ -47,6 +47,16 @@ Revisions
      - as ``marb_eco``
      - 588 ps
      - ``0x0101``
+   * - ``marb_1g``
+     - the RTL, by the whole flow, for a 1.0 GHz core clock
+     - base pin map
+     - 400 ps
+     - ``0x0100``
+   * - ``marb_1g_eco``
+     - ``marb_1g``'s routed database, by the top-level ECO
+     - as ``marb_eco``
+     - 500 ps
+     - ``0x0100``
 
 Release 1.1 is built on a revised base, which adds spare cells, cut points
 where a later change can join the logic, and ``VERSION`` bits that a change
@@ -160,7 +170,9 @@ micrometre. The exact places come with each revision's LEF and DEF.
        (109.6) in the middle
      - as in the base
 
-``marb_meco`` has exactly ``marb_eco``'s pins. Every revision has 3,176
+``marb_meco`` has exactly ``marb_eco``'s pins, ``marb_1g`` the base
+revision's, and ``marb_1g_eco`` the ECO revision's (the same script moves
+them to the same places). Every revision has 3,176
 signal pins, and ``VDD`` and ``VSS`` on their M9 straps. A slave port has
 444 pins, fill level included. The ECO keeps the base's pin order, so the
 west edge read from south to north becomes the north edge read from west to
@@ -547,9 +559,10 @@ left in each group.
 
 The hand-off also holds both ECO scripts (eco/marb_eco.tcl, and
 eco/marb_meco.tcl with the patches in eco/marb_meco/) and the sign-off
-configurations of the three revisions and the speed grade
-(signoff/marb.toml, signoff/marb_eco.toml, signoff/marb_meco.toml and
-signoff/marb_1g.toml).
+configurations of the three revisions, the speed grade and its ECO
+(signoff/marb.toml, signoff/marb_eco.toml, signoff/marb_meco.toml,
+signoff/marb_1g.toml and signoff/marb_1g_eco.toml). The one top-level ECO
+script makes both ``marb_eco`` and ``marb_1g_eco``.
 
 The flow's GDS step takes the placement blockages out of the merged GDS,
 so it carries no layer beyond the kit's. The abstract's pins carry no
@@ -637,16 +650,25 @@ interface and flat read-backs use the same 1,000 ps.
 
 The faster part is the same chip, so the SoC floorplan rework that
 ``marb_eco`` answers reaches it as well. On the reworked floorplan the
-1 GHz part needs an ECO of ``marb_1g``, which moves cam2 and cam3 to the
-north edge and gives the downstream port 50% of the period (500 ps). That
-ECO is not part of this release. ``marb_1g`` is laid out ready for it, as
-the base is for ``marb_eco``. Its layout is timed with the downstream port
-at 500 ps, its downstream flops get no useful skew, and it keeps the north
-band, the spare clock leaves and 150 ps of slack at the cam2 and cam3 port
-flops, each described in the specification, section ECO provisions.
+1 GHz part takes ``marb_1g_eco``, the top-level ECO of ``marb_1g``, which
+moves cam2 and cam3 to the north edge and gives the downstream port 50% of
+the period (500 ps); see the section The 1.0 GHz part on the reworked
+floorplan. ``marb_1g`` is laid out ready for it, as the base is for
+``marb_eco``: its layout is timed with the downstream port at 500 ps, its
+downstream flops get no useful skew, and it keeps the north band, the spare
+clock leaves and 150 ps of slack at the cam2 and cam3 port flops, each
+described in the specification, section ECO provisions.
 
-The figures below come from ``marb_1g``'s recorded sign-off run, on the
-workload at TT. The drop
+Release 1.3 lays ``marb_1g`` out again from the same RTL, so that the ECO
+fits its clock window: the register file and spare clock leaves that the
+layout adds get drivers of their own, and the core skew at SS went from
+75.8 to 62.7 ps (``runs/marb_1g_layout.rst``). Release 1.3's ``marb_1g``
+replaces release 1.2's, as release 1.1's base replaced release 1.0's; its
+pins, outline and function are the same, but its cells, clock tree and
+timing are not, so its views must not be mixed with release 1.2's.
+
+The figures below come from ``marb_1g``'s recorded sign-off run of release
+1.3 (the layout of commit ``ed2078a``), on the workload at TT. The drop
 analysis takes 2.4 mW for each register file, the specification's 2.0 mW
 at 850 MHz scaled with the clock, so the power and the drop are estimates
 in the same way as the base's.
@@ -661,12 +683,95 @@ in the same way as the base's.
      - 125.0 mW
      -
    * - of which leakage
-     - 1.58 mW
+     - 1.59 mW
      -
    * - SLVT cells
-     - 0.76% (761 of 100,285 cells)
+     - 1.97% (1,969 of 99,770 cells)
      - 28%
+   * - core skew, SS / FF
+     - 62.7 / 42.2 ps
+     - 80 ps
 
+The 1.0 GHz part on the reworked floorplan
+------------------------------------------
+
+``marb_1g_eco`` is ``marb_1g`` after the top-level ECO, made by the same
+script as ``marb_eco`` on ``marb_1g``'s routed database. Its pins are those
+of the ECO revision in the section Pins: cam2 (x 2 to 54) and cam3 (55 to
+107) on the north edge west of the notch on M5 and M7, in the base's order,
+and every other pin where ``marb_1g`` has it. Its outline, supply feed
+array, scan chains (in the base's order) and ``VERSION`` (``0x0100``) are
+``marb_1g``'s. ``make handoff`` writes its views into
+``build/handoff/marb_1g_eco`` under the names of the Hand-off section with
+the level's name, and ``make handoff-marb_1g_eco`` writes them alone.
+
+In the functional mode ``clk`` has a period of 1,000 ps with the
+uncertainties of ``marb_1g``, and the ports keep these budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``marb_1g_eco``
+   * - dsp0, dsp1 and their fill levels
+     - ``clk``
+     - 350 ps (35%)
+   * - cam0 to cam3 and their fill levels
+     - ``clk``
+     - 450 ps (45%), cam2 and cam3 from the north edge
+   * - dn
+     - ``clk``
+     - 500 ps (50%)
+   * - ring
+     - ``ring_clk``
+     - 2.25 ns (45%)
+
+The scan ports, the reset bounds and the shift mode are ``marb_1g``'s.
+The figures below come from ``marb_1g_eco``'s recorded sign-off run (commit
+``cef34f9``'s layout and script, recorded at ``909515b``), on the workload
+at TT, with 2.4 mW for each register file as for ``marb_1g``, and from the
+ECO's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``marb_1g_eco``
+     - Limit
+   * - power on the workload, TT
+     - 125.4 mW
+     -
+   * - of which leakage
+     - 1.60 mW
+     -
+   * - core skew, SS / FF, both modes
+     - 63.0 / 45.7 ps
+     - 80 ps
+   * - cells added and moved by the ECO
+     - 2,066 added and 2,138 moved, 4.21% of ``marb_1g``'s 99,782
+     - 5%
+   * - of the added, hold delay cells
+     - 1,529
+     -
+   * - setup at SS / hold at FF
+     - +12.4 / +13.0 ps
+     - 0 ps, after 35 and 8 ps of uncertainty
+   * - downstream margin at 500 ps
+     - +64.3 ps
+     -
+   * - SLVT cells
+     - 2.3% (2,307 of 100,386 cells)
+     - 28%
+   * - static drop, VDD / VSS
+     - 2.36% / 1.93%
+     - 3%
+
+``marb_1g``'s 1,992 spare cells are all present, free and unmoved in
+``marb_1g_eco``, so a metal-only revision of the 1 GHz part stays possible.
+The thinnest figure is setup: the worst path runs from ``cam2_rready``,
+now on the north edge, through the read-ready fan-out that stays in the old
+band, to a moved reorder output stage.
 Rebuilding the views
 --------------------
 

@@ -1,8 +1,55 @@
-Hand-off views of marb, marb_eco, marb_meco and marb_1g
-=======================================================
+Hand-off views of marb, marb_eco, marb_meco, marb_1g and marb_1g_eco
+====================================================================
 
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
+
+Release 1.3, working build
+--------------------------
+
+Release 1.3 lays ``marb_1g`` out again and adds ``marb_1g_eco``. Their views
+were written in the working build from the recorded layouts, ``make
+handoff-marb_1g`` from the layout of ``ed2078a`` (recorded at ``cef34f9``)
+and ``make handoff-marb_1g_eco`` from the ECO recorded at ``909515b``, each
+with ``HANDOFF_THREADS=4``, and every read-back passed. These are not yet
+the views of a release run; release 1.2's views of ``marb_1g`` are replaced
+by them and must not be mixed with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hand-off netlist and SPEF)
+     - marb_1g (release 1.3)
+     - marb_1g_eco
+   * - setup, func SS (ps)
+     - +66.6
+     - +8.4
+   * - hold, func FF (ps)
+     - +7.4
+     - +13.9
+   * - setup, shift SS (ps)
+     - +672.1
+     - +672.1
+   * - hold, shift FF (ps)
+     - +7.8
+     - +15.2
+   * - flat hold against alone, endpoints inside the block
+     - 52,598, within 0.0 ps
+     - 52,598, within 0.0 ps
+   * - ``clk`` reference, func SS, early and late (ps)
+     - 229.3, 279.0
+     - 230.5, 279.4
+   * - clock-to-output arcs, func models, SS and FF (ps)
+     - 254.7 to 703.1, 129.2 to 381.6
+     - 254.8 to 704.7, 129.2 to 382.4
+   * - ports standalone against sourced SDC, func and shift
+     - 12,194 and 12,172 endpoints, within 0.001 ps
+     - the same
+
+These are OpenSTA's figures on the views, with the layout tool's
+extraction; sign-off's are +71.7 and +2.5 ps for ``marb_1g`` and +12.4 and
++13.0 ps for ``marb_1g_eco``. ``make handoff-bad`` was not run in this
+build.
 
 Release 1.2, release run
 ------------------------

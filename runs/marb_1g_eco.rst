@@ -194,3 +194,157 @@ drives 60 registers, the fullest leaf of the base.
 The ECO cannot gain leaves or retime the frozen tree, so the fix goes to
 ``marb_1g``'s layout (the specification's route for a base that leaves the
 ECO no room): see ``runs/marb_1g_layout.rst``, section "Release 1.3".
+
+The ECO on release 1.3's ``marb_1g``
+------------------------------------
+
+With ``marb_1g`` laid out again (commit ``ed2078a``, core skew 62.7 ps at
+SS), the same script, unchanged and with no setting of its own, made
+``marb_1g_eco``. ``make signoff-1g-eco SIGNOFF_CORES="-j 4"`` at commit
+``cef34f9`` built it afresh in ``build/marb_1g/eco`` (final DEF
+``e59d53bdc4ef``, the same as a run of the same script into another folder
+before it), ran every own check and gave SIGNOFF PASS, recorded in
+``runs/signoff.csv`` at ``909515b``.
+
+.. code-block:: text
+
+   eco: 846 flops on 21 of 22 spare leaves and 0 on other leaves, 0 kept on base leaves that would be left empty, leaves of up to 60 register pins
+   eco: 2066 cells added, 2138 moved, 270 resized in place, 1450 removed: 4.21% of 99782 base cells added or moved
+   eco: final clock window at SS: 251.4 to 314.5 ps, skew 63.0 ps, earliest u_rob_cam0.g_resp[14].resp_entry[13]$_DFFE_PP_/CLK, latest u_rob_cam1.u_sram_high.u_macro/rclk
+   PASS clock skew func slow: 63.0 ps, limit 80 ps
+   PASS clock skew func fast: 45.7 ps, limit 80 ps
+   PASS downstream margin at 500 ps: 64.3 ps
+   PASS eco/changes: 2066 cells added and 2138 moved, 4.21% of the base's 99782, limit 5% (270 resized in place, 1450 removed)
+   check-spares: PASS spares/unmoved: 0 spares moved, resized or turned since the base
+   Verdict: EQUIVALENT
+   Verdict: NOT-EQUIVALENT        (the bad copy, cam3's B ID bits 0 and 1 with their D pins traded)
+   SIGNOFF PASS marb_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Setup at SS by kind of path, on release 1.3's layout
+   :header-rows: 1
+
+   * - Kind
+     - Base (``marb_1g``, extracted)
+     - Before the ECO's repairs (global routes)
+     - After the ECO (extracted)
+   * - Grant loop
+     - +86.1 ps
+     - +64.2 ps
+     - +81.8 ps
+   * - Camera read ready
+     - +72.2 ps
+     - -254.8 ps, ``cam2_rready`` to ``u_rob_cam2.stage[0][124]``
+     - +6.3 ps, ``cam3_rready`` to ``u_rob_cam3.stage[0][108]``
+   * - cam2 and cam3 inputs to the moved flops
+     - +72.2 ps
+     - -337.5 ps, ``cam2_bready`` to ``u_port_cam2.bid[1]``
+     - +6.3 ps (the read ready above)
+   * - Downstream inputs, at 500 ps
+     - +62.9 ps
+     - +60.8 ps
+     - +58.6 ps
+   * - Downstream outputs, at 500 ps
+     - +74.2 ps
+     - +63.0 ps
+     - +75.7 ps
+   * - Register files
+     - +70.7 ps
+     - +53.4 ps
+     - +56.8 ps
+   * - Display ports
+     - +83.3 ps
+     - +71.2 ps
+     - +15.9 ps, ``dsp0_rready`` to ``u_rob_dsp0.stage[1][100]``
+   * - Whole design
+     - +62.9 ps
+     - -524.4 ps
+     - +6.3 ps
+
+Sign-off timed the same layout at +12.4 ps of setup at SS, on
+``cam2_rready`` to ``u_rob_cam2.stage[0][97]``, so the camera read-ready
+fan-out to the moved output stages stays the thinnest path, as the
+specification expected: the ready pins now stand on the north edge while
+the fan-out's first stages stay in the old band. The display ports fell
+from +83.3 to +15.9 ps by the router's timing, which was not traced
+further; the ECO's repairs stop once every path is 5 ps above zero.
+
+.. list-table:: Skew, hold and changes, on release 1.3's layout
+   :header-rows: 1
+
+   * - Figure
+     - Base (``marb_1g``)
+     - After the ECO
+   * - Core skew at SS, func and shift (own check)
+     - 62.7 ps, 251.3 to 314.0 ps
+     - 63.0 ps, 251.4 to 314.5 ps (``u_rob_cam0`` response register to
+       ``u_rob_cam1``'s upper register file, neither moved)
+   * - Core skew at FF, func and shift (own check)
+     - 42.2 ps
+     - 45.7 ps, 148.5 to 194.3 ps (the same register to
+       ``u_rob_dsp0.stage[2][59]``)
+   * - Port registers from their mean clock arrival, SS (sign-off)
+     - 25.5 ps
+     - 30.4 ps (50 ps allowed)
+   * - Worst clock pin edge at TT (sign-off)
+     - 45.6 ps
+     - 47.0 ps (60 ps allowed)
+   * - Hold at SS / FF, func (sign-off)
+     - +27.5 / +2.5 ps
+     - +34.7 / +13.0 ps
+   * - Hold at SS / FF, shift (sign-off)
+     - +27.5 / +2.5 ps
+     - +34.7 / +13.0 ps
+   * - Cells added and moved
+     -
+     - 2,066 (of which 1,529 hold delay cells) and 2,138, 4.21% of 99,782
+       (limit 5%)
+   * - Spares
+     - 1,992
+     - all 1,992 present, free and unmoved (own check)
+
+The spare leaves after the ECO, at SS (the ECO's report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Parent (release 1.3)
+     - Register loads
+     - Input
+     - Edge
+     - Latest sink
+   * - 0 to 8
+     - a driver of their own on ``clknet_leaf_20_clk``
+     - 57, 58, 47, 45, 48, 47, 47, 14, 12
+     - 246.7 to 248.5 ps
+     - 19.5 to 46.6 ps
+     - 279.1 to 293.4 ps
+   * - 9 to 15
+     - a driver of their own on ``clknet_leaf_9_clk``
+     - 60 each
+     - 227.2 to 229.0 ps
+     - 52.1 to 57.2 ps
+     - 280.2 to 283.2 ps
+   * - 16 to 21
+     - a driver of their own on ``clknet_leaf_20_clk``
+     - 60, 60, 60, 27, 53, 37
+     - 249.8 to 251.3 ps
+     - 24.1 to 53.7 ps
+     - 280.8 to 297.8 ps
+
+Every moved flop's clock now lies inside the base's window: the latest
+spare-leaf sink, at 297.8 ps, comes 16 ps before the base's latest pin, and
+the ECO's earliest and latest pins are registers and register files that it
+did not move. The leaf choice is the script's, judged here by
+the propagated tree timed again with the new loads at SS and FF (the own
+skew check and sign-off's clocks group), not by the spare leaves' arrival
+before the move. Hold in the shift mode met at +13.0 ps at FF, so the ECO
+needs no shift-mode repair.
+
+Figures of ``marb_1g_eco`` from its recorded run: power 125.4 mW at TT on
+the workload, of which leakage 1.60 mW; SLVT 2.3% (2,307 of 100,386
+cells); utilization 57.27% final on the base's die area (47,594 um2);
+static drop VDD 2.36% and VSS 1.93% with 2.4 mW per register file;
+16.0 GB/s and 1.0 grant a cycle; routing, DRC and LVS passed; equivalence
+with the unchanged RTL by sign-off's equiv and rtl checks and by the own
+proof. Its hand-off views are in ``runs/handoff.rst``.

@@ -4,12 +4,34 @@ Open items
 Release 1.2 is signed off at ``7d76e05``: one ``make release`` in a clean
 clone gave SIGNOFF PASS for all four levels under the release bars with
 every own check passing (runs/release12.rst), and there is no
-signoff/pending file. The commits of release 1.2 after ``7d76e05`` change
-records and documents only. CI (``.ci/run``) in a clean clone of
-``7d76e05`` with an empty HOME passed 18 of 18 steps in 11 min 28 s. What
-stays open, and the weaknesses that the runs show:
+signoff/pending file. CI (``.ci/run``) in a clean clone of ``7d76e05`` with
+an empty HOME passed 18 of 18 steps in 11 min 28 s.
 
-* marb_1g_eco (release 1.3): in progress; see runs/marb_1g_eco.rst.
+Release 1.3 lays marb_1g out again and adds marb_1g_eco; both passed
+sign-off and are recorded (runs/marb_1g_layout.rst, runs/marb_1g_eco.rst),
+and both take part in ``make signoff`` and ``make release``. What stays
+open, and the weaknesses that the runs show:
+
+* Release 1.3's ``make release`` of all five levels from a clean clone has
+  not yet completed, so release 1.3 is not signed off as a release. The
+  hand-off views of release 1.3's marb_1g and of marb_1g_eco were written
+  from the recorded layouts in the working build, and ``make handoff-bad``
+  was not run there (runs/handoff.rst).
+* marb_1g_eco passes with +12.4 ps of setup at SS, on ``cam2_rready`` to a
+  moved cam2 reorder output stage: the ready pins now stand on the north
+  edge while the fan-out's first stages stay in the old band, and the ECO
+  may not move them (the spare leaves have no room for them). Its display
+  ports fell from +83.3 to +15.9 ps by the router's timing, which was not
+  traced further. Hold is +13.0 ps at FF in both modes, and 4.21% of
+  marb_1g's cells were added or moved (runs/marb_1g_eco.rst).
+* Release 1.3's marb_1g has +2.5 ps of hold at FF (+7.1 ps in release
+  1.2's layout), on ``cam3_wdata[95]`` to its capture flop, which the ECO
+  moves; its setup rose from +37.5 to +71.7 ps (runs/marb_1g_layout.rst).
+* Sign-off's own core skew figure differs from the project's skew check:
+  78.0 ps against the own check's 89.9 ps on the ECO's trial, and 46.1 ps
+  against 62.7 ps on release 1.3's marb_1g. The own check, which counts
+  every register and register file clock pin of ``clk``, is the one that
+  the 80 ps limit and the 65 ps budget are held to (runs/marb_1g_eco.rst).
 * marb_meco's record is release 1.1's; three sign-off runs side by side do
   not fit in memory, so it was not recorded again beside the release run.
   Its layout is the same file byte for byte, and its run under the release
@@ -19,15 +41,10 @@ stays open, and the weaknesses that the runs show:
   the base's 470 ps as a floor before. Their constraints already used
   588 ps, so no layout changed, and their sign-off runs under the release
   bars judge them against it. That open item is closed.
-* marb_1g closes at 1.0 GHz with the base's flow and settings alone
-  (runs/marb_1g_layout.rst): +37.5 ps of setup at SS and +7.1 ps of hold at
-  FF. Its core skew at SS is 75.8 ps of the 80 ps allowed, the thinnest
-  of its margins, and its worst paths are the camera read-ready fan-out and
-  the register file read addresses, whose timing views are typical only.
-* marb_1g is laid out ready for the SoC floorplan's ECO (downstream margin
-  at 500 ps +48.2 ps, port flops 236.2 and 165.5 ps against 150 ps), but
-  that ECO is not part of release 1.2, and the 1 GHz part on the reworked
-  floorplan needs it.
+* Closed in release 1.3: release 1.2's marb_1g had 75.8 ps of core skew
+  at SS of the 80 ps allowed, and the ECO of the 1 GHz part was not part
+  of release 1.2. The trial of that ECO on it gave 89.9 ps; release 1.3's
+  marb_1g has 62.7 ps, and marb_1g_eco 63.0 ps (runs/marb_1g_eco.rst).
 * The first layout of marb_1g failed sign-off's equivalence on eight
   registers: the scan restitch moved a buffer that a placement repair had
   shared between a scan output and functional loads. The restitch is
@@ -58,11 +75,11 @@ stays open, and the weaknesses that the runs show:
   a flop, so the flow's repairs size them or swap their threshold like any
   other flop; 216 of the 218 end as RVT ``SDFHx1`` where the plan makes
   them LVT. A patch takes a spare flop as it stands.
-* The unpatched bench, which marb, marb_eco and marb_1g run, tests read
-  hold on dsp0 and on each reorder slot of cam1 only, so a fault in one
+* The unpatched bench, which marb, marb_eco, marb_1g and marb_1g_eco run,
+  tests read hold on dsp0 and on each reorder slot of cam1 only, so a fault in one
   slot of another port would pass it; such a fault survives as mutant 108
   (``u_rob_cam0.unread_due``, one slot of cam0 that never brings read
-  hold) in marb's and marb_1g's runs. The patched bench of marb_meco tests
+  hold) in marb's, marb_1g's and marb_1g_eco's runs. The patched bench of marb_meco tests
   read hold in each of the 96 slots of the six ports, fails when a case
   misses its slot, and catches 108 (eco/marb_meco/README.rst). The
   testbench is locked for release 1.2, so that the function cannot drift
