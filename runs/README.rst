@@ -531,8 +531,8 @@ The other targets of the Makefile:
        fail)
    * - ``make signoff``
      - every level from an empty build folder: the flow, the ECO, the
-       metal-only ECO and marb_1g's flow, then each level's own checks and
-       sign-off, each recorded in runs/signoff.csv
+       metal-only ECO, marb_1g's flow and marb_1g's ECO, then each level's
+       own checks and sign-off, each recorded in runs/signoff.csv
    * - ``make release``
      - every level built again from an empty build folder, then each
        level's own checks and sign-off once under the release bars, where
@@ -545,11 +545,21 @@ The other targets of the Makefile:
        build/marb_1g (``make 1g-flow-all``, ``make 1g-check-skew`` and so
        on); ``make signoff-1g`` builds it from an empty folder and signs it
        off alone
+   * - ``make 1g-eco``, ``make signoff-1g-eco``, ``make early-signoff-1g-eco``
+     - marb_1g_eco, the top-level ECO of marb_1g, in build/marb_1g/eco
+       (``make 1g-eco-checks``, ``make 1g-equiv-eco`` and so on);
+       ``make signoff-1g-eco`` builds it afresh, runs its own checks (those
+       of marb_eco, ``make 1g-eco-scan``, ``make 1g-eco-xprop``,
+       ``make 1g-eco-random-start`` and ``make 1g-equiv-eco-bad``, which
+       must find the difference) and signs it off, recorded;
+       ``make early-signoff-1g-eco`` runs its early sign-off on marb_1g's
+       synthesized netlist
    * - ``make path-kinds``, ``make 1g-path-kinds``
      - the worst setup path of each kind (grant loop, camera read ready,
-       downstream, register files, ports) at the stage ``PATH_STAGE``
+       the inputs of cam2 and cam3, downstream, register files, ports) at
+       the stage ``PATH_STAGE``
    * - ``make handoff``
-     - the hand-off views of all four levels in build/handoff (GDS, LEF
+     - the hand-off views of all five levels in build/handoff (GDS, LEF
        abstract, netlist, SPEF and timing models at SS and FF, standalone
        SDC of each mode and corner, the routed database), each read back
        once
