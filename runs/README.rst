@@ -482,7 +482,8 @@ Checks of every landing
 (``tests/ci.sh``): the sign-off command's lock, design, bench, coverage and
 mutant checks on marb, on marb_meco's patched copy and on marb_1g (whose
 bench runs at 1.0 ns); the early sign-off of marb_eco and marb_meco on their
-synthesized netlists, and of marb_1g on its synthesis at 1.0 ns; synthesis
+synthesized netlists, and of marb_1g and marb_1g_eco on marb_1g's synthesis
+at 1.0 ns, side by side; synthesis
 and the flow through placement with its own checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supply
 connections), the equivalence proof of the placed netlist against the RTL,
@@ -491,10 +492,15 @@ on a bad input, which must fail), the four-state simulation of the control
 outputs, the scan shift through every chain (and a broken chain, which must
 fail), and the request queue's state search (and a caught mutant, which it
 must find). CI calls it from ``.ci/run``. It ends with a line
-``N passed, N failed``. In a clean clone of ``7d76e05`` with an empty HOME,
-``.ci/run`` passed all 18 steps in 11 min 28 s, beside the start of the
-release run and a sign-off run; the longest chain was marb_1g's bench,
-coverage and mutants (613 s) and marb's (621 s).
+``N passed, N failed``. In a clean clone of ``909515b`` with an empty HOME,
+``.ci/run`` passed all 19 steps in 8 min 44 s, beside the start of release
+1.3's release run; the longest chain was marb_meco's bench, coverage and
+mutants with its early sign-off (389 and 134 s), then marb's (464 s) and
+marb_1g's (456 s), and marb_1g_eco's early sign-off took 175 s beside
+marb_1g's. Release 1.2's CI (``7d76e05``) passed 18 steps in
+11 min 28 s, beside the start of its release run and a sign-off run, with
+the longest chains marb_1g's bench, coverage and mutants (613 s) and
+marb's (621 s).
 
 Targets
 -------
