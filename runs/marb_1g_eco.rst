@@ -265,8 +265,16 @@ Sign-off timed the same layout at +12.4 ps of setup at SS, on
 fan-out to the moved output stages stays the thinnest path, as the
 specification expected: the ready pins now stand on the north edge while
 the fan-out's first stages stay in the old band. The display ports fell
-from +83.3 to +15.9 ps by the router's timing, which was not traced
-further; the ECO's repairs stop once every path is 5 ps above zero.
+from +83.3 to +15.9 ps by the router's timing. Traced on
+``dsp0_rready`` to ``u_rob_dsp0.stage[1][100]`` (``report_checks`` on both
+databases with extracted wires), the path went from +142.8 to +21.6 ps:
+the ECO's hold repair put one delay cell (``hold26641``, HB4xp67, 137.5 ps)
+into the ready's fan-out tree, after the inverter that also drives five
+other loads. On the base's extracted wires the hold paths through the
+inverter after that cell had +15.9 ps at FF, above the repair's 5 ps margin,
+so either the global routes' estimates that the repair runs on or a path
+that the move changed led it there; which of the two was not traced.
+Sign-off puts every setup path of the ECO at +12.4 ps or more.
 
 .. list-table:: Skew, hold and changes, on release 1.3's layout
    :header-rows: 1

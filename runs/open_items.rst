@@ -21,8 +21,10 @@ open, and the weaknesses that the runs show:
   moved cam2 reorder output stage: the ready pins now stand on the north
   edge while the fan-out's first stages stay in the old band, and the ECO
   may not move them (the spare leaves have no room for them). Its display
-  ports fell from +83.3 to +15.9 ps by the router's timing, which was not
-  traced further. Hold is +13.0 ps at FF in both modes, and 4.21% of
+  ports fell from +83.3 to +15.9 ps by the router's timing, since the
+  ECO's hold repair put a 137 ps delay cell into ``dsp0_rready``'s fan-out,
+  on a path whose base hold was +15.9 ps at FF; what led the repair there
+  was not traced. Hold is +13.0 ps at FF in both modes, and 4.21% of
   marb_1g's cells were added or moved (runs/marb_1g_eco.rst).
 * Release 1.3's marb_1g has +2.5 ps of hold at FF (+7.1 ps in release
   1.2's layout), on ``cam3_wdata[95]`` to its capture flop, which the ECO
