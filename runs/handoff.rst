@@ -48,8 +48,8 @@ by them and must not be mixed with them.
 
 These are OpenSTA's figures on the views, with the layout tool's
 extraction; sign-off's are +71.7 and +2.5 ps for ``marb_1g`` and +12.4 and
-+13.0 ps for ``marb_1g_eco``. ``make handoff-bad`` was not run in this
-build.
++13.0 ps for ``marb_1g_eco``. ``make handoff-bad`` then failed each read-back on
+its bad input, as it must, in the same build (exit 0, 3 min 50 s).
 
 Release 1.2, release run
 ------------------------

@@ -15,8 +15,8 @@ open, and the weaknesses that the runs show:
 * Release 1.3's ``make release`` of all five levels from a clean clone has
   not yet completed, so release 1.3 is not signed off as a release. The
   hand-off views of release 1.3's marb_1g and of marb_1g_eco were written
-  from the recorded layouts in the working build, and ``make handoff-bad``
-  was not run there (runs/handoff.rst).
+  from the recorded layouts in the working build, where ``make
+  handoff-bad`` failed each read-back as it must (runs/handoff.rst).
 * marb_1g_eco passes with +12.4 ps of setup at SS, on ``cam2_rready`` to a
   moved cam2 reorder output stage: the ready pins now stand on the north
   edge while the fan-out's first stages stay in the old band, and the ECO
