@@ -75,5 +75,29 @@ digits):
      - ``e59d53bdc4ef``
      - the recorded ECO
 
-The own checks and the sign-off runs under the release bars were running
-when this record was written; their verdicts are not yet here.
+Each level's own checks, then ``signoff run --release``, two levels at a
+time. Verdicts read when this record was last written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Own checks
+     - Under the release bars
+   * - marb
+     - all passed
+     - SIGNOFF PASS, 29 passed, record 17 of 17 items matched (setup
+       +62.8 ps, hold +12.1 ps), about 55 min at ``-j 4``
+   * - marb_eco
+     - all passed
+     - SIGNOFF PASS, 30 passed, record 17 of 17 items matched (setup
+       +17.3 ps, hold +9.0 ps), about 54 min
+   * - marb_meco
+     - running
+     - not yet run
+   * - marb_1g
+     - all passed
+     - running
+   * - marb_1g_eco
+     - not yet run
+     - not yet run
