@@ -12,8 +12,10 @@ sign-off and are recorded (runs/marb_1g_layout.rst, runs/marb_1g_eco.rst),
 and both take part in ``make signoff`` and ``make release``. What stays
 open, and the weaknesses that the runs show:
 
-* Release 1.3's ``make release`` of all five levels from a clean clone has
-  not yet completed, so release 1.3 is not signed off as a release. The
+* Release 1.3's ``make release`` from a clean clone of ``909515b`` had
+  given SIGNOFF PASS under the release bars for marb, marb_eco, marb_meco
+  and marb_1g when this was written, and marb_1g_eco's run had not ended,
+  so release 1.3 is not signed off as a release (runs/release13.rst). The
   hand-off views of release 1.3's marb_1g and of marb_1g_eco were written
   from the recorded layouts in the working build, where ``make
   handoff-bad`` failed each read-back as it must (runs/handoff.rst).

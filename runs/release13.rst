@@ -93,11 +93,21 @@ time. Verdicts read when this record was last written:
      - SIGNOFF PASS, 30 passed, record 17 of 17 items matched (setup
        +17.3 ps, hold +9.0 ps), about 54 min
    * - marb_meco
-     - running
-     - not yet run
+     - all passed
+     - SIGNOFF PASS, 30 passed, record 19 of 19 items matched (setup
+       +14.9 ps, hold +8.2 ps), about 50 min
    * - marb_1g
      - all passed
-     - running
+     - SIGNOFF PASS, 29 passed, record 17 of 17 items matched (setup
+       +71.7 ps, hold +2.5 ps), about 66 min
    * - marb_1g_eco
-     - not yet run
-     - not yet run
+     - all passed: skew 63.0 / 45.7 ps, the downstream margin +64.3 ps,
+       4.21% changed, spares, unloaded buffers, the proof EQUIVALENT and its
+       bad copy NOT-EQUIVALENT, scan shift, four-state run and random
+       starts
+     - started at about 20:00; running when this record was last written
+       (20:15), so its verdict is not here
+
+Four of the five levels have passed under the release bars, each with every
+record item matching. Release 1.3 is signed off only once marb_1g_eco has
+too; until then the release run is not complete.
