@@ -106,7 +106,7 @@ time. Verdicts read when this record was last written:
        bad copy NOT-EQUIVALENT, scan shift, four-state run and random
        starts
      - started at about 20:00; running when this record was last written
-       (20:15), so its verdict is not here
+       (20:12), so its verdict is not here
 
 Four of the five levels have passed under the release bars, each with every
 record item matching. Release 1.3 is signed off only once marb_1g_eco has
