@@ -190,6 +190,24 @@ eco-random-start:
 ECO_OWN_CHECKS := eco-skew eco-ports eco-floorplan eco-floorplan-bad eco-spares eco-unloaded equiv-eco
 ECO_1G_OWN_CHECKS := $(ECO_OWN_CHECKS) equiv-eco-bad eco-scan eco-xprop eco-random-start
 
+# Where the ECO's first hold repair puts its delay cells: laypnr runs the
+# copy of the ECO script that eco/hold_trace.py writes, on the same base and
+# constraints, up to that repair, and writes no database. The table of the
+# added cells is $(ECO_BUILD)/hold_trace/cells.txt, the counts end the log.
+.PHONY: eco-hold-trace
+eco-hold-trace: $(BASE_ODB) eco/marb_eco.tcl eco/hold_trace.tcl eco/hold_trace.py $(ECO_FUNC_SDC)
+	@mkdir -p $(ECO_BUILD)/hold_trace
+	$(PYTHON) eco/hold_trace.py eco/marb_eco.tcl $(ECO_BUILD)/hold_trace/eco_traced.tcl
+	MARB_SLOW_LIBS='$(SLOW_LIBS)' MARB_FAST_LIBS='$(FAST_LIBS)' MARB_DONT_USE='$(LAYOUT_DONT_USE)' \
+		MARB_BASE_ODB=$(BASE_ODB) MARB_SDC=$(ECO_FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+		MARB_ECO_ODB=$(ECO_BUILD)/hold_trace/unused.odb MARB_ECO_DEF=$(ECO_BUILD)/hold_trace/unused.def \
+		MARB_ECO_VERILOG=$(ECO_BUILD)/hold_trace/unused.v MARB_DRC_REPORT=$(ECO_BUILD)/hold_trace/unused.rpt \
+		MARB_TRACE_OUT=$(ECO_BUILD)/hold_trace/cells.txt \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit $(ECO_BUILD)/hold_trace/eco_traced.tcl > $(ECO_BUILD)/hold_trace/trace.log 2>&1 \
+		|| (tail -5 $(ECO_BUILD)/hold_trace/trace.log; exit 1)
+	@grep "^hold trace:" $(ECO_BUILD)/hold_trace/trace.log
+	@grep -q "^hold trace: met" $(ECO_BUILD)/hold_trace/trace.log || (echo "eco-hold-trace: no counts in the log"; exit 1)
+
 # Picture of the ECO's routed layout, drawn by openroad as the base's
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/routed.png
