@@ -560,6 +560,11 @@ The other targets of the Makefile:
        must find the difference) and signs it off, recorded;
        ``make early-signoff-1g-eco`` runs its early sign-off on marb_1g's
        synthesized netlist
+   * - ``make eco-hold-trace``, ``make 1g-eco-hold-trace``
+     - the ECO's first hold repair on the level's base, stopped after it:
+       each added delay cell filed by the hold slack that its loads had
+       before (missed the margin, met it, or behind another added cell);
+       writes no database (runs/marb_1g_eco.rst)
    * - ``make path-kinds``, ``make 1g-path-kinds``
      - the worst setup path of each kind (grant loop, camera read ready,
        the inputs of cam2 and cam3, downstream, register files, ports) at

@@ -270,11 +270,9 @@ from +83.3 to +15.9 ps by the router's timing. Traced on
 databases with extracted wires), the path went from +142.8 to +21.6 ps:
 the ECO's hold repair put one delay cell (``hold26641``, HB4xp67, 137.5 ps)
 into the ready's fan-out tree, after the inverter that also drives five
-other loads. On the base's extracted wires the hold paths through the
-inverter after that cell had +15.9 ps at FF, above the repair's 5 ps margin,
-so either the global routes' estimates that the repair runs on or a path
-that the move changed led it there; which of the two was not traced.
-Sign-off puts every setup path of the ECO at +12.4 ps or more.
+other loads; the section "Where the hold repair put its delay cells"
+below traces why. Sign-off puts every setup path of the ECO at +12.4 ps or
+more.
 
 .. list-table:: Skew, hold and changes, on release 1.3's layout
    :header-rows: 1
@@ -356,3 +354,52 @@ static drop VDD 2.36% and VSS 1.93% with 2.4 mW per register file;
 16.0 GB/s and 1.0 grant a cycle; routing, DRC and LVS passed; equivalence
 with the unchanged RTL by sign-off's equiv and rtl checks and by the own
 proof. Its hand-off views are in ``runs/handoff.rst``.
+
+Where the hold repair put its delay cells
+-----------------------------------------
+
+``make 1g-eco-hold-trace`` runs a copy of the ECO script, written by
+``eco/hold_trace.py``, that stops after the first hold repair, on the same
+base, constraints and global-route parasitics, and files each added cell by
+the worst hold slack (both corners) that its loads had just before the
+repair (``eco/hold_trace.tcl``). In the working build on release 1.3's
+``marb_1g``, after the release run had started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay cells added by the first hold repair
+     - marb_1g_eco
+     - marb_eco (``make eco-hold-trace``)
+   * - in front of loads that missed the 5 ps margin
+     - 558
+     - 575
+   * - in front of loads that met it
+     - 416 (their loads had 9.4 to 24.1 ps)
+     - 143 (8.1 to 24.5 ps)
+   * - behind other added delay cells (chains)
+     - 555
+     - 393
+   * - in all
+     - 1,529
+     - 1,111
+
+So neither the global routes' estimates nor a path that the move changed
+led the repair into ``dsp0_rready``'s fan-out: the router's hold repair
+also pads paths that already meet its margin narrowly, unless an option of
+its own turns that off (tools/README.rst names it). The cell before
+``rebuffer8054/A`` is one of the 416; that path had +20.4 ps of hold at FF
+just before the repair. Of the 416, by their first load, 181 stand on
+the display ports' paths (``u_port_dsp0``, ``u_rob_dsp0``,
+``u_port_dsp1``, ``u_rob_dsp1``) and 151 on cam0's and cam1's, which the
+ECO does not move.
+
+A trial in the same working build gave the ECO's hold repair that option,
+in a copy of the script that is not committed, and its layout was not
+signed off. By the router's timing it gave 951 delay cells,
+3.62% of the base's cells added or moved (4.21% in the recorded ECO), setup
++13.7 ps at SS on ``cam3_rready`` (+6.3 ps), the display ports +79.4 ps
+(+15.9 ps), the register files +40.3 ps (+56.8 ps), hold +6.8 ps at FF
+(+13.9 ps) and core skew 62.6 ps at SS. The option is a candidate for the
+next revision of the ECO; the released marb_eco and marb_1g_eco keep the
+padding, since the option changes their layouts.

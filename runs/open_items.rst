@@ -25,9 +25,15 @@ open, and the weaknesses that the runs show:
   may not move them (the spare leaves have no room for them). Its display
   ports fell from +83.3 to +15.9 ps by the router's timing, since the
   ECO's hold repair put a 137 ps delay cell into ``dsp0_rready``'s fan-out,
-  on a path whose base hold was +15.9 ps at FF; what led the repair there
-  was not traced. Hold is +13.0 ps at FF in both modes, and 4.21% of
-  marb_1g's cells were added or moved (runs/marb_1g_eco.rst).
+  on a path whose base hold was +15.9 ps at FF. ``make 1g-eco-hold-trace``
+  traced why: the router's hold repair also pads paths that meet its margin
+  narrowly, and 416 of marb_1g_eco's 1,529 delay cells (143 of marb_eco's
+  1,111) went in front of loads that had 8 to 25 ps of hold before it. A
+  trial with the repair held to the paths that miss (not committed, not
+  signed off) gave 951 delay cells, 3.62% changed, setup +13.7 ps and the
+  display ports +79.4 ps by the router's timing, with hold +6.8 ps at FF;
+  the released ECOs keep the padding. Hold is +13.0 ps at FF in both modes,
+  and 4.21% of marb_1g's cells were added or moved (runs/marb_1g_eco.rst).
 * Release 1.3's marb_1g has +2.5 ps of hold at FF (+7.1 ps in release
   1.2's layout), on ``cam3_wdata[95]`` to its capture flop, which the ECO
   moves; its setup rose from +37.5 to +71.7 ps (runs/marb_1g_layout.rst).
