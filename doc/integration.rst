@@ -793,15 +793,17 @@ commands are listed in tools/README.rst with the tool that runs each step.
      - the metal-only change on ``marb_eco``'s routed database and its
        merged GDS, in ``build/meco``, building ``marb_eco`` first if needed
    * - ``make handoff-marb``, ``make handoff-marb_eco``,
-       ``make handoff-marb_meco``, ``make handoff-marb_1g``
+       ``make handoff-marb_meco``, ``make handoff-marb_1g``,
+       ``make handoff-marb_1g_eco``
      - the views of one level. The second runs the ECO first if needed,
        and the third the metal-only change. The fourth needs
        ``marb_1g``'s routed database, which ``make 1g-flow-all`` builds in
-       ``build/marb_1g/flow``.
+       ``build/marb_1g/flow``, and the fifth ``marb_1g_eco``'s, which
+       ``make 1g-eco`` builds in ``build/marb_1g/eco``.
    * - ``make handoff``
-     - the views of every level in ``HANDOFF_LEVELS``, which is all four
+     - the views of every level in ``HANDOFF_LEVELS``, which is all five
        levels unless set. A level in ``HANDOFF_PENDING`` is left out;
-       ``marb_1g`` was, until it passed sign-off.
+       ``marb_1g`` and ``marb_1g_eco`` were, until they passed sign-off.
    * - ``make handoff-bad``
      - the read-backs on an abstract that blocks the notch, a GDS with a
        shape in the notch, a fast model with slow delays, a standalone SDC
@@ -810,13 +812,14 @@ commands are listed in tools/README.rst with the tool that runs each step.
        and the record of the metal-only change on a DEF with a V7 via,
        all of which must fail
    * - ``make signoff``
-     - every revision from an empty build folder to GDS, the project's own
-       checks, the equivalence proofs of both ECOs and the sign-off of
-       ``marb``, ``marb_eco`` and ``marb_meco``, with the figures recorded
-       in runs/signoff.csv
+     - every level from an empty build folder to GDS, then each level's
+       own checks (the equivalence proofs of the ECOs among them) and its
+       sign-off, for ``marb``, ``marb_eco``, ``marb_meco``, ``marb_1g``
+       and ``marb_1g_eco``, with the figures recorded in runs/signoff.csv
    * - ``make release``
-     - ``make signoff``, then the sign-off of every revision again under
-       the release bars, under which any open item fails
+     - as ``make signoff``, with each level's sign-off under the release
+       bars, under which any open item fails, and its figures compared
+       with the recorded ones
 
 ``make signoff`` does not write the hand-off views, so ``make handoff`` is
 run after it on the same databases. A view is signed off only once
