@@ -11,7 +11,9 @@ and cells the placed instances without fill and taps. The routed layout of
 the last run of marb is in marb_routed.png (``make picture-routed``), its placement
 by unit in marb_units.png (``flow/unit_picture.py``), marb_1g's routed
 layout in marb_1g_routed.png (``make 1g-picture-routed``, release 1.3's
-layout), and the figures of
+layout), marb_1g_eco's in marb_1g_eco_routed.png (``make 1g-eco-picture``
+in release 1.3's release run, with the 888 moved pins on the north edge
+west of the notch), and the figures of
 the last whole sign-off of each level in signoff.csv, which
 ``signoff run --record`` writes.
 
@@ -474,6 +476,66 @@ where each one's old name had the equivalence checker's name in place of
      - 16,446
      - 99,770 (1,992 spares)
      - 2
+   * - marb_1g_eco.rst (marb_1g_eco on release 1.3's marb_1g, recorded at ``909515b``)
+     - ECO, own checks, SIGNOFF PASS, recorded
+     - +12.4
+     - 0
+     - +13.0
+     -
+     - 0 (sign-off)
+     - 16,534
+     - 100,386 (1,992 spares, none used)
+     - 2
+   * - release13.rst (release run, marb, ``e16b999``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +62.8
+     - 0
+     - +12.1
+     -
+     - 0 (sign-off)
+     - 16,456
+     - 99,236 (1,992 spares)
+     - 2
+   * - release13.rst (release run, marb_eco, ``e16b999``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +17.3
+     - 0
+     - +9.0
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587
+     - 2
+   * - release13.rst (release run, marb_meco, ``e16b999``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +14.9
+     - 0
+     - +8.2
+     -
+     - 0 (sign-off)
+     - 16,517
+     - 99,587 (274 spares used)
+     - 2
+   * - release13.rst (release run, marb_1g, ``e16b999``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +71.7
+     - 0
+     - +2.5
+     -
+     - 0 (sign-off)
+     - 16,446
+     - 99,770 (1,992 spares)
+     - 2
+   * - release13.rst (release run, marb_1g_eco, ``e16b999``)
+     - GDS, own checks, PASS under the release bars, records matched
+     - +12.4
+     - 0
+     - +13.0
+     -
+     - 0 (sign-off)
+     - 16,534
+     - 100,386
+     - 2
 
 Checks of every landing
 -----------------------
@@ -492,9 +554,12 @@ on a bad input, which must fail), the four-state simulation of the control
 outputs, the scan shift through every chain (and a broken chain, which must
 fail), and the request queue's state search (and a caught mutant, which it
 must find). CI calls it from ``.ci/run``. It ends with a line
-``N passed, N failed``. In a clean clone of ``909515b`` with an empty HOME,
-``.ci/run`` passed all 19 steps in 8 min 44 s, beside the start of release
-1.3's release run; the longest chain was marb_meco's bench, coverage and
+``N passed, N failed``. In a clean clone of ``c6c98e4`` with an empty HOME,
+``.ci/run`` passed all 19 steps in 9 min 19 s, beside two sign-off runs of
+release 1.3's release run of ``e16b999``; the longest chains were marb's
+bench, coverage and mutants (497 s), marb_1g's (495 s) and marb_meco's
+with its early sign-off (429 and 130 s). In a clean clone of ``909515b``
+it had passed the same 19 steps in 8 min 44 s; the longest chain was marb_meco's bench, coverage and
 mutants with its early sign-off (389 and 134 s), then marb's (464 s) and
 marb_1g's (456 s), and marb_1g_eco's early sign-off took 175 s beside
 marb_1g's. Release 1.2's CI (``7d76e05``) passed 18 steps in

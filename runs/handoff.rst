@@ -4,6 +4,26 @@ Hand-off views of marb, marb_eco, marb_meco, marb_1g and marb_1g_eco
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
 
+Release 1.3, release run
+------------------------
+
+The views of release 1.3 come from the databases of its release run
+(release13.rst, ``e16b999``), in the same clean clone, while the run's
+last sign-off runs went on; no stage of the flow, the ECOs or the
+metal-only change ran again. ``time make -j2 handoff FLOW_THREADS=4
+HANDOFF_THREADS=2`` wrote every view of the five levels in 31 min 26 s
+(exit 0), and all 11 read-backs of each level passed. ``make handoff-bad``
+then failed each read-back on its bad input, as it must, in 1 min 38 s
+(exit 0).
+
+Every view of marb_1g and marb_1g_eco is the same file as those written in
+the working build (section below), apart from the GDS, whose dates differ,
+so their figures are those below. The OpenSTA figures of marb, marb_eco and
+marb_meco are those of release 1.1's release run (section Release 1.1,
+release run): setup +56.8, +10.2 and +9.2 ps in the functional mode at SS,
+hold +11.6, +9.2 and +9.2 ps at FF, and flat hold against alone at 52,598,
+52,598 and 52,610 endpoints within 0.0 ps.
+
 Release 1.3, working build
 --------------------------
 
@@ -11,9 +31,9 @@ Release 1.3 lays ``marb_1g`` out again and adds ``marb_1g_eco``. Their views
 were written in the working build from the recorded layouts, ``make
 handoff-marb_1g`` from the layout of ``ed2078a`` (recorded at ``cef34f9``)
 and ``make handoff-marb_1g_eco`` from the ECO recorded at ``909515b``, each
-with ``HANDOFF_THREADS=4``, and every read-back passed. These are not yet
-the views of a release run; release 1.2's views of ``marb_1g`` are replaced
-by them and must not be mixed with them.
+with ``HANDOFF_THREADS=4``, and every read-back passed. The release run's
+views of these two levels are the same files (section above); release 1.2's
+views of ``marb_1g`` are replaced by them and must not be mixed with them.
 
 .. list-table::
    :header-rows: 1

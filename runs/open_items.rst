@@ -1,24 +1,17 @@
 Open items
 ==========
 
-Release 1.2 is signed off at ``7d76e05``: one ``make release`` in a clean
-clone gave SIGNOFF PASS for all four levels under the release bars with
-every own check passing (runs/release12.rst), and there is no
-signoff/pending file. CI (``.ci/run``) in a clean clone of ``7d76e05`` with
-an empty HOME passed 18 of 18 steps in 11 min 28 s.
+Release 1.3 is signed off at ``e16b999``: one ``make release`` in a clean
+clone with an empty build folder built all five levels in 10 min 40 s,
+every final DEF equal to its record's, and gave SIGNOFF PASS for marb,
+marb_eco, marb_meco, marb_1g and marb_1g_eco under the release bars, with
+every own check passing and every record item matching, in 3 h 10 min
+(runs/release13.rst). The hand-off views of all five levels come from that
+run's databases (runs/handoff.rst). There is no signoff/pending file. CI
+(``.ci/run``) in a clean clone of ``c6c98e4`` with an empty HOME passed 19
+of 19 steps in 9 min 19 s. What stays open, and the weaknesses that the
+runs show:
 
-Release 1.3 lays marb_1g out again and adds marb_1g_eco; both passed
-sign-off and are recorded (runs/marb_1g_layout.rst, runs/marb_1g_eco.rst),
-and both take part in ``make signoff`` and ``make release``. What stays
-open, and the weaknesses that the runs show:
-
-* Release 1.3's ``make release`` from a clean clone of ``909515b`` had
-  given SIGNOFF PASS under the release bars for marb, marb_eco, marb_meco
-  and marb_1g when this was written, and marb_1g_eco's run had not ended,
-  so release 1.3 is not signed off as a release (runs/release13.rst). The
-  hand-off views of release 1.3's marb_1g and of marb_1g_eco were written
-  from the recorded layouts in the working build, where ``make
-  handoff-bad`` failed each read-back as it must (runs/handoff.rst).
 * marb_1g_eco passes with +12.4 ps of setup at SS, on ``cam2_rready`` to a
   moved cam2 reorder output stage: the ready pins now stand on the north
   edge while the fan-out's first stages stay in the old band, and the ECO
