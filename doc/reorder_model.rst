@@ -98,15 +98,16 @@ Output stage
 
 Read hold
   Each slot has a wait counter. It counts every cycle in which the slot has a
-  due beat that is not read, stops at ``HOLD_WAIT`` and clears when the beat is
-  read. ``read_hold`` is set at the edge at which a counter reaches
-  ``HOLD_WAIT`` and stays set while any due beat was left unread at that edge.
-  The hub registers ``read_hold`` once and grants no read of the port while its
-  copy is high. The counters give the wait of each due backlog beat exactly,
-  as the Orchha-MARB interface (section Read return) states it. A cycle in
-  which ``rready`` stalls the output stage counts too, so a master that holds
-  ``rready`` low for ``HOLD_WAIT`` cycles with beats due also puts its port
-  into read hold.
+  due beat that is not read while the output stage has room, stops at
+  ``HOLD_WAIT`` and clears when the beat is read. A cycle in which ``rready``
+  stalls the output stage is not counted, so a master that holds ``rready``
+  low does not put its port into read hold. ``read_hold`` is set at the edge
+  at which a counter reaches ``HOLD_WAIT`` and stays set while the port has a
+  due beat other than one written at the previous edge, the slot read at that
+  edge included, since its next beat may be due as well. The hub registers
+  ``read_hold`` once and grants no read of the port while its copy is high.
+  The counters give the wait of each due backlog beat as the Orchha-MARB
+  interface (section Read return) states it.
 
 Latency bound
   A beat captured at edge 0 whose earlier beats of the same ID had all been
@@ -174,9 +175,9 @@ path that the architecture states.
      - 2
      - 1 or 2
      - ``HOLD_WAIT`` = 2, output stage 3
-     - 388,043
-     - 1,614,938
-     - 41 s
+     - 374,169
+     - 1,579,320
+     - 33 s
 
 The run times include the liveness pass and were measured on four threads.
 

@@ -6,7 +6,9 @@
 // the next beat of a head slot is due. The read port takes a due beat written
 // at the previous edge first, else the oldest due slot, and only while the
 // three-entry output stage has room. Per-slot wait counters raise read hold
-// once a due beat has waited HOLD_WAIT cycles.
+// once a due beat has waited HOLD_WAIT cycles in which the output stage had
+// room, and the hold lasts while a due beat not written at the previous edge
+// remains.
 module marb_rob
   import marb_pkg::*;
 (
@@ -329,14 +331,20 @@ module marb_rob
   end
 
   // wait counters and read hold
+  // A due beat waits only in a cycle in which the output stage has room: a
+  // cycle in which rready stalls the port's return is not backlog wait.
   logic [NSLOT-1:0][WAIT_W-1:0] wait_count;
-  logic [NSLOT-1:0]             unread_due;
+  logic [NSLOT-1:0]             waiting;
   logic [NSLOT-1:0]             wait_full;
+  logic [NSLOT-1:0]             backlog;
 
   always_comb begin
     for (int s = 0; s < NSLOT; s++) begin
-      unread_due[s] = due[s] && !read_pick[s];
-      wait_full[s]  = wait_count[s] == WAIT_W'(HOLD_WAIT);
+      waiting[s]   = due[s] && !read_pick[s] && room;
+      wait_full[s] = wait_count[s] == WAIT_W'(HOLD_WAIT);
+      // every due beat but one written at the previous edge, the slot read at
+      // this edge included, whose next beat may still be due
+      backlog[s]   = due[s] && !next_fresh[s];
     end
   end
 
@@ -344,7 +352,7 @@ module marb_rob
     for (int s = 0; s < NSLOT; s++) begin
       if (rst || read_pick[s])
         wait_count[s] <= '0;
-      else if (unread_due[s] && !wait_full[s])
+      else if (waiting[s] && !wait_full[s])
         wait_count[s] <= wait_count[s] + 1'b1;
     end
   end
@@ -354,7 +362,7 @@ module marb_rob
 
   always_comb begin
     for (int s = 0; s < NSLOT; s++) begin
-      wait_reaching[s] = unread_due[s] && (wait_count[s] == WAIT_W'(HOLD_WAIT - 1));
+      wait_reaching[s] = waiting[s] && (wait_count[s] == WAIT_W'(HOLD_WAIT - 1));
     end
   end
 
@@ -362,7 +370,7 @@ module marb_rob
     if (rst)
       read_hold <= 1'b0;
     else
-      read_hold <= (|wait_reaching) || (read_hold && (|unread_due));
+      read_hold <= (|wait_reaching) || (read_hold && (|backlog));
   end
 
   // beat in flight from the macro

@@ -281,18 +281,26 @@ begin
   endif;
 
   -- starvation watch and read hold
+  -- A due beat waits only while the output stage has room, and the hold
+  -- lasts while a due beat other than the fresh one remains.
   new_hold := false;
   waiting := false;
   for s: slot_t do
-    if is_due[s] & !(picked & chosen = s) then
+    if is_due[s] & !(fresh_due & fresh.slot = s) then
       waiting := true;
-      if isundefined(slots[s].wait) then
+    endif;
+    if is_due[s] & !(picked & chosen = s) then
+      if !room then
+        -- stalled by rready, so no wait is counted
+      elsif isundefined(slots[s].wait) then
         slots[s].wait := 1;
       elsif slots[s].wait < HOLD_WAIT then
         slots[s].wait := slots[s].wait + 1;
       endif;
-      if slots[s].wait = HOLD_WAIT then
-        new_hold := true;
+      if room & !isundefined(slots[s].wait) then
+        if slots[s].wait = HOLD_WAIT then
+          new_hold := true;
+        endif;
       endif;
       if isundefined(slots[s].loss) then
         slots[s].loss := 0;
