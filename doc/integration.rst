@@ -216,12 +216,12 @@ station on it.
 Both are active low, may be asserted at any time and in any order, and are
 released through synchronizers inside the block, so the reset controller
 needs no timing against either clock. The controller must hold ``rst_n`` low
-for at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 8
-``ring_clk`` cycles, each with the other clock running. What each reset
-clears, and what a ring access sees when a reset meets it, are given in the
-interface document, section "Resets". Note that a core reset returns every
-configuration register to its reset value, so software must program them
-again afterwards.
+for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is
+longer, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, each with the
+other clock running. What each reset clears, and what a ring access sees when
+a reset meets it, are given in the interface document, section "Resets".
+Note that a core reset returns every configuration register to its reset
+value, so software must program them again afterwards.
 
 Each reset pin reaches only the asynchronous clears of the two flops of its
 own synchronizer, and in scan mode the bypass. The release is synchronized
@@ -645,8 +645,9 @@ The reset bounds follow the period. At the top, ``rst_n`` takes
 ``set_max_delay 1000 -ignore_clock_latency -to [get_pins u_marb/rst_n]``,
 and the other three pins take the constraints of the section Resets and
 test controls at the top. The minimum reset lengths are counted in cycles,
-so ``rst_n`` must be held low for at least 32 ns. The small tops of the
-interface and flat read-backs use the same 1,000 ps.
+so ``rst_n`` must be held low for at least 32 ns and 4 ``ring_clk`` cycles,
+whichever is longer. The small tops of the interface and flat read-backs
+use the same 1,000 ps.
 
 The faster part is the same chip, so the SoC floorplan rework that
 ``marb_eco`` answers reaches it as well. On the reworked floorplan the

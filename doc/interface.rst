@@ -27,7 +27,8 @@ Clocks and resets
        interfaces.
    * - ``ring_clk``
      - in
-     - Configuration ring clock, 200 MHz (5.0 ns), asynchronous to ``clk``.
+     - Configuration ring clock, 200 MHz (5.0 ns) at most, asynchronous to
+       ``clk``.
    * - ``ring_rst_n``
      - in
      - Ring reset, active low, asserted asynchronously, released synchronously.
@@ -198,11 +199,16 @@ the following hold:
   been taken by its master, and every W beat of the burst, up to ``wlast``,
   is held in the port's write buffer.
 
+The upstream handshake of a read's last R beat frees its reorder slot, that
+of a B response frees the write's place among the 8, and that of a ``wlast``
+beat completes a burst. Each counts for the grant three edges after the
+handshake.
+
 Of the eligible heads, the one with the highest priority wins. Among equal
 priority, the one with the largest age wins, and among equal age the first
 queue at or after a rotating pointer, which moves to one past the granted
-queue after each grant. A request's age counts the cycles since it entered
-its queue and stops at 63.
+queue after each grant. After a core reset the pointer is at queue 0. A
+request's age counts the cycles since it entered its queue and stops at 63.
 
 With the downstream port always ready, a request taken at a slave port at edge
 0 is presented on ``dn_arvalid`` or ``dn_awvalid`` after edge 4 when its
@@ -270,9 +276,11 @@ priority at most three cycles behind ``fill``.
 A ``PRESSURE`` write changes threshold, enable, H and urgent QoS at one
 edge, edge W, which is the edge at which the acknowledge rises (see Ring
 access time). The flag computed at edge W + 1 uses the new values, and
-grants made after edge W + 2 see the result. All of this happens before the
-station offers the write's response, so a request sent after the response
-never sees the old setting. While the port is under pressure:
+grants made after edge W + 2 see the result. Writes to ``PRIO_LO``,
+``PRIO_HI`` and ``CLASS_LIMIT`` also land at edge W, and grants made after
+edge W + 2 see them. All of this happens before the station offers the
+write's response, so a request sent after the response never sees the old
+setting. While the port is under pressure:
 
 * clearing ``enable`` ends pressure at edge W + 1, at any fill level. The
   flag is then off, and setting ``enable`` again turns it on only at an
@@ -294,13 +302,18 @@ There are three traffic classes, 0 to 2. Each queue has a class
 (``QUEUE_CLASS``), and each class has an outstanding limit (``CLASS_LIMIT``)
 and a count (``CLASS_COUNT``). A grant adds one to its class count; a
 read's last beat arriving on ``dn_r`` and a write response arriving on
-``dn_b`` take one away. A class limit of 0 stops every queue of that class.
+``dn_b`` take one away. A completion on ``dn_r`` or ``dn_b`` at edge c is
+counted out of its class for the grant at edge c + 4. A class limit of 0
+stops every queue of that class.
 
 A write to ``QUEUE_CLASS`` that changes a queue's class takes effect once the
 queue has nothing outstanding. Until then its head is not granted, so the
 change completes even under constant traffic, and every completion is
-credited to the class that its grant was counted in. Reading
-``QUEUE_CLASS`` returns the requested class at once.
+credited to the class that its grant was counted in. With W the edge at
+which the write lands, as for ``PRESSURE``, the queue gets no grant after
+edge W + 1. Its head can be granted again from edge c + 5, where c is the
+edge of its last completion, or from W + 3 if it had nothing outstanding.
+Reading ``QUEUE_CLASS`` returns the requested class at once.
 
 Write path
 ----------
@@ -322,11 +335,13 @@ that arrives on ``dn_r`` at edge 0 and is due for its ID (every earlier beat
 of that ID has been sent) is presented on the port's ``rvalid`` after edge 5,
 within the 6-cycle limit, whether or not other IDs have beats waiting.
 
-A due beat that has arrived before the cycle it could be sent in, because it
-waited for an earlier one or lost the read port to a fresher beat, is
-backlog. If a due backlog beat has waited 32 cycles, the port goes into read
-hold: its reads are not granted until it has no due backlog beat. The gaps
-that follow in its returning data let the backlog drain.
+A due beat that has arrived before the cycle it could be sent in is backlog,
+whether it waited for an earlier beat of its ID, lost the read port to a
+fresher beat or was held back by ``rready``. If a due backlog beat has waited
+32 cycles since it became due, not counting cycles in which ``rready`` stalls
+the port's return, the port goes into read hold. Its reads are then not
+granted until it has no due backlog beat left, and the gaps that follow in
+its returning data let the backlog drain.
 
 Configuration registers
 -----------------------
@@ -409,8 +424,8 @@ The station performs it and sends the frame on as a response: bit 7 at 1,
 bit 6 kept, the status set, and for a read the data replaced by the register
 value. A request with a non-zero hop count is sent on with the count one
 lower. A response is sent on unchanged. The station holds one frame at a
-time, so it takes no byte of the next frame until the present one has been
-sent.
+time, so it takes byte 0 of the next frame at the earliest one edge after
+the next station takes byte 3 of the present one.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +440,8 @@ sent.
      - error: the core was in reset, or the access met a core reset; the
        access may or may not have been performed, and the core reset has
        returned every register to its reset value
+
+With status ``01`` or ``10`` the data bytes of a read carry no value.
 
 Ring access time
 ~~~~~~~~~~~~~~~~
@@ -448,8 +465,8 @@ decides when that byte is taken, so it does not count.
        response
      - 4 at the latest
 
-These bounds hold for any phase of the two clocks, with ``ring_clk`` at
-200 MHz or slower and ``clk`` faster than 800 MHz. At edge 1 the station
+These bounds hold for any phase of the two clocks and any ``ring_clk``
+within its range, with ``clk`` faster than 800 MHz. At edge 1 the station
 decodes the frame and raises its request. The request synchronizer on the
 ``clk`` side passes it at the second ``clk`` edge after it rose, the held
 address and data are copied at the third, and at the fourth the register is
@@ -497,7 +514,8 @@ its clock after the pin rises.
      - Minimum low time
      - What it clears
    * - ``rst_n``
-     - 32 ``clk`` cycles, with ``ring_clk`` running
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer,
+       with ``ring_clk`` running
      - every queue, reorder buffer, counter and configuration register; the
        clock side of the ring crossing
    * - ``ring_rst_n``

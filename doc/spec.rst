@@ -134,8 +134,8 @@ camera route, should placement need it.
 
 The ready of each port is a flop driven by a credit counter that starts at
 ``QUEUE_DEPTH``. The counter loses one on each accepted request and gains one
-on the queue's registered pop, so ready learns of a pop at the second edge
-after the grant. Ready can therefore be low while the queue has a free entry
+on the queue's registered pop, so ready learns of a pop at the edge after
+the grant. Ready can therefore be low while the queue has a free entry
 that the counter does not yet know of, as the interface document allows.
 
 Grant loop
@@ -380,11 +380,14 @@ in the free cycles that follow.
 
 The fresh-beat rule alone can starve the backlog. A steady stream of fresh
 due beats would take the read port every cycle, and the backlog would never
-drain. The reorder buffer therefore measures how long its oldest due backlog
-beat has waited. When that reaches 32 cycles the port enters read hold, and
-the hub grants none of its reads until no due backlog beat is left. The grants
-that stop leave gaps in the returning data, which the backlog uses. Read hold
-is a level from each reorder buffer to the hub.
+drain. Each slot therefore counts the cycles for which its due beat has
+waited unread, counting only cycles in which the R output stage has room.
+When a count reaches 32 the port enters read hold, and the hub grants none of
+its reads until no due backlog beat is left. A backlog beat still counts at
+the edge at which it is read, so the hold lasts through the rest of a partly
+read slot and through any later slot of the same ID whose beats are already
+in the buffer. The grants that stop leave gaps in the returning data, which
+the backlog uses. Read hold is a level from each reorder buffer to the hub.
 
 Beats are read only when the R output stage has room, so ``rready`` held low
 by a master stalls that port's return without losing a beat. Its slots then
@@ -521,12 +524,15 @@ other domain's view of it.
      - Minimum low time
      - Derivation
    * - ``rst_n``
-     - 32 ``clk`` cycles (37.6 ns)
-     - The ring side must see the core reset through its synchronizer (at
-       most three ``ring_clk`` edges, 15 ns) and drop its request (one more
-       edge), 20 ns in all or 17 ``clk`` cycles. The ``clk`` domain itself
-       clears at its first edge in reset. 32 cycles give almost twice the
-       time needed.
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer
+       (37.6 ns at 850 MHz and 200 MHz)
+     - The ring side needs up to three ``ring_clk`` edges to see the core
+       reset through its synchronizer and one more to drop its request, so
+       4 ``ring_clk`` cycles, which at 200 MHz is 20 ns or 17 ``clk``
+       cycles. The ``clk`` domain itself clears at its first edge in reset.
+       At 850 MHz and 200 MHz the 32 ``clk`` cycles give almost twice the
+       time needed, and with a slower ``ring_clk`` the 4 ``ring_clk``
+       cycles decide.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (40 ns)
      - The ``clk`` side sees the ring reset within three ``clk`` edges
