@@ -1,5 +1,6 @@
 # Checks of a placed stage for continuous integration: constraints that match
-# nothing, unconstrained endpoints, illegal macros and unconnected supplies
+# nothing, unconstrained endpoints, unclocked registers, combinational loops,
+# generated clocks without a master, illegal macros and unconnected supplies
 foreach lib $::env(MARB_LIBS) {
     read_liberty $lib
 }
@@ -15,14 +16,32 @@ puts "CI: read $::env(MARB_SDC)"
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-# Endpoints
+# Endpoints, clocks and loops
+# Each finding is a line with its count ("There is 1 unclocked register/latch
+# pin.") followed by the pins, loops or clocks behind it, indented. Every
+# finding fails, and so does any line of another form, since it may be a
+# finding in words that this check does not read.
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
 puts $setup_report
-if {[regexp {unconstrained endpoints} $setup_report]} {
-    lappend failed "unconstrained endpoints"
+set findings {}
+foreach line [split $setup_report "\n"] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count finding]} {
+        lappend findings [list $count $finding {}]
+    } elseif {[regexp {^  (\S.*)$} $line -> item] && [llength $findings] > 0} {
+        if {![regexp {^[|-]} $item]} {
+            lset findings end 2 end+1 $item
+        }
+    } elseif {[string trim $line] ne ""} {
+        lappend failed "check_setup printed a line that this check does not read: $line"
+    }
 }
-if {[regexp {no clock|combinational loop} $setup_report]} {
-    lappend failed "unclocked registers or loops"
+foreach finding $findings {
+    lassign $finding count words items
+    set shown [join [lrange $items 0 4] ", "]
+    if {[llength $items] > 5} {
+        append shown " and [expr {[llength $items] - 5}] more"
+    }
+    lappend failed "$count $words ($shown)"
 }
 
 # Macros

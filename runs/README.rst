@@ -547,8 +547,9 @@ bench runs at 1.0 ns); the early sign-off of marb_eco and marb_meco on their
 synthesized netlists, and of marb_1g and marb_1g_eco on marb_1g's synthesis
 at 1.0 ns, side by side; synthesis
 and the flow through placement with its own checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supply
-connections), the equivalence proof of the placed netlist against the RTL,
+endpoints, unclocked registers, combinational loops, generated clocks
+without a master, constraints that match nothing, macro legality, supply
+connections, and a copy with an unclocked spare flop, which must fail), the equivalence proof of the placed netlist against the RTL,
 the early sign-off run on the placed DEF, the floorplan check (and its run
 on a bad input, which must fail), the four-state simulation of the control
 outputs, the scan shift through every chain (and a broken chain, which must

@@ -37,7 +37,7 @@ not_run() {
 # marb's placed design, then the two chains that read it. The early sign-off
 # of marb_eco reads marb's synthesized netlist, which placement builds.
 marb() {
-    local readers=(ci-checks equivalence check-floorplan check-xprop check-scan check-scan-bad early-signoff-eco)
+    local readers=(ci-checks ci-checks-bad equivalence check-floorplan check-xprop check-scan check-scan-bad early-signoff-eco)
     if step place; then
         chain early-signoff &
         chain "${readers[@]}" &
@@ -68,7 +68,7 @@ chain queue-states queue-states-bad check-floorplan-bad &
 wait
 
 # A step that left no result, because its chain stopped, counts as failed.
-every_step=(place early-signoff ci-checks equivalence check-floorplan check-xprop check-scan check-scan-bad
+every_step=(place early-signoff ci-checks ci-checks-bad equivalence check-floorplan check-xprop check-scan check-scan-bad
     early-signoff-eco ci-signoff ci-signoff-meco early-signoff-meco ci-signoff-1g 1g-synth early-signoff-1g
     early-signoff-1g-eco queue-states queue-states-bad check-floorplan-bad)
 for name in "${every_step[@]}"; do
