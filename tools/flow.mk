@@ -231,7 +231,7 @@ path-kinds: $(ORFS_RESULTS)/$(PATH_STAGE).odb flow/path_kinds.tcl
 PLACED := $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF := $(DEF_DIR)/3_6_place_repair_timing.def
 
-ci-flow: ci-checks equivalence early-signoff check-floorplan check-floorplan-bad
+ci-flow: ci-checks ci-checks-bad equivalence early-signoff check-floorplan check-floorplan-bad
 
 # Names that match nothing show as warnings while the SDC is read.
 ci-checks: $(PLACED_DEF)
@@ -242,6 +242,31 @@ ci-checks: $(PLACED_DEF)
 	@awk '/^CI: reading/ {on = 1; next} /^CI: read / {on = 0} on && /WARNING|Warning/ {print; bad = 1} \
 		END {exit bad}' $(CHECK_DIR)/ci_checks.log
 	@grep "CI:" $(CHECK_DIR)/ci_checks.log
+
+# The checks must fail on a copy of the placed design in which one spare
+# flop has left its scan chain and is clocked from an input without a clock.
+# Its inputs are tied, so no endpoint shows it, only the unclocked clock pin.
+.PHONY: ci-checks-bad
+CI_BAD := $(CHECK_DIR)/ci_bad
+
+ci-checks-bad: $(PLACED)
+	@rm -rf $(CI_BAD) && mkdir -p $(CI_BAD)
+	@MARB_ODB=$(PLACED) MARB_OUT=$(CI_BAD)/marb.odb MARB_FLOP_NAME=$(CI_BAD)/flop.txt \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit tests/cases/unclocked_flop.tcl > $(CI_BAD)/case.log 2>&1 \
+		|| (tail -5 $(CI_BAD)/case.log; echo "ci-checks-bad: the bad database was not written"; \
+		echo "ci-checks-bad: FAIL"; exit 1)
+	@grep "unclocked flop" $(CI_BAD)/case.log
+	@if MARB_LIBS='$(SLOW_LIBS)' MARB_ODB=$(CI_BAD)/marb.odb MARB_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+		$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ci_checks.tcl > $(CI_BAD)/ci_checks.log 2>&1; then \
+		grep "CI" $(CI_BAD)/ci_checks.log; echo "ci-checks-bad: the placed-stage checks passed an unclocked flop"; \
+		echo "ci-checks-bad: FAIL"; exit 1; fi
+	@grep "CI FAIL\|CI: .* failures" $(CI_BAD)/ci_checks.log || true
+	@flop=$$(cat $(CI_BAD)/flop.txt); \
+		grep -qxF "CI FAIL: 1 unclocked register/latch pin ($$flop/CLK)" $(CI_BAD)/ci_checks.log \
+		|| (tail -5 $(CI_BAD)/ci_checks.log; echo "ci-checks-bad: the checks did not find $$flop/CLK unclocked"; \
+		echo "ci-checks-bad: FAIL"; exit 1)
+	@echo "ci-checks-bad: the placed-stage checks fail on an unclocked flop with tied inputs, as they should"
+	@echo "ci-checks-bad: PASS"
 
 # Equivalence of the placed netlist, scan included, with the RTL. eqcheck
 # refuses paths through links and inputs in its own folder, so it runs in the
