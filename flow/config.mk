@@ -60,6 +60,14 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(MARB_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(MARB_ROOT)/flow/cts_finish.tcl
 export MARB_SDC = $(SDC_FILE)
+# The register file and spare leaves that the hooks add get drivers of their
+# own, each placed and sized on the propagated tree, since the tree builder's
+# parent nets would otherwise carry up to 29 loads and set the latest clock
+# pins. The spare leaves aim 15 ps ahead of the median clock arrival, because
+# the ECO's moved flops make them later (a spare leaf with 60 sinks came 11 ps
+# later than with 12).
+export MARB_ADDED_LEAF_DRIVERS = spare register_file
+export MARB_SPARE_LEAF_ADVANCE = 15
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
 	-buf_list "BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
 	-no_inverters -max_skew 50 -max_slew 70
