@@ -98,6 +98,18 @@ set base_places [snapshot]
 set base_cells [dict size $base_places]
 puts "eco: $base_cells logic cells in the base"
 
+# Spare cells
+# The repairs legalize the buffers they add by shifting placed neighbours,
+# which can move a spare by a site, so the spares stay locked until the end.
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend spare_cells $inst
+    }
+}
+puts "eco: [llength $spare_cells] spare cells locked"
+
 # Outline
 # The notch corner is the one vertex of the L inside the bounding box.
 set die [$block getDieArea]
@@ -804,6 +816,9 @@ foreach lib [[ord::get_db] getLibs] {
 filler_placement $fill
 global_connect
 check_placement
+foreach inst $spare_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # Figures
 set added 0
