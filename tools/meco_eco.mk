@@ -151,9 +151,11 @@ $(MECO_BUILD)/eqcheck/equivalent: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SR
 	$(call equivalence_proof,$(MECO_NETLIST),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_DIR),$(MECO_EQ_SPARES))
 	touch $@
 
-# The proof must find a difference in marb_meco's netlist with two pins of
-# port dsp0's hold compare traded: the patch cell that reads fill bits 1 and
-# 2 takes each on the other's pin.
+# The proof must find a difference in marb_meco's netlist in which port
+# dsp0's hold compare reads fill bits 1 and 2 traded: the first patch pin that
+# reads bit 1 and the first that reads bit 2 trade their nets. With the reset
+# threshold of 2, a fill level of 4 then reads as 2 and holds pressure, which
+# shows on dn_arqos within a few cycles of reset.
 MECO_EQ_BAD_DIR = $(shell realpath -m build)/meco/eqcheck_bad
 MECO_SWAPPED := $(MECO_CHECKS)/meco_swapped.v
 
@@ -161,10 +163,11 @@ equiv-meco-bad: $(MECO_NETLIST) $(MECO_SYNTH)/marb.v $(MECO_SRC)/applied $(MECO_
 		tools/eq_netlist.py tools/eq_ladder.py tests/cases/swap_pins.py
 	@mkdir -p $(MECO_CHECKS)
 	set -- $$(awk '$$1 == "connect" && $$4 == "pin" && $$5 ~ /^\{u_port_dsp0\.fill_q\[[12]\]\}$$/ \
-		{gsub(/[{}]/, "", $$2); pins[$$2] = pins[$$2] " " $$3; count[$$2]++} \
-		END {for (cell in count) if (count[cell] == 2) {print cell pins[cell]; exit}}' $(MECO_PATCH)/commands.txt); \
-		test $$# -eq 3 || { echo "equiv-meco-bad: no patch cell reads both fill bits"; exit 1; }; \
-		$(PYTHON) tests/cases/swap_pins.py $(MECO_NETLIST) $(MECO_SWAPPED) $$1 $$2 $$1 $$3
+		{gsub(/[{}]/, "", $$2); if (!($$5 in cell)) {cell[$$5] = $$2; pin[$$5] = $$3}} \
+		END {if (length(cell) == 2) print cell["{u_port_dsp0.fill_q[1]}"], pin["{u_port_dsp0.fill_q[1]}"], \
+		cell["{u_port_dsp0.fill_q[2]}"], pin["{u_port_dsp0.fill_q[2]}"]}' $(MECO_PATCH)/commands.txt); \
+		test $$# -eq 4 || { echo "equiv-meco-bad: the patch does not read fill bits 1 and 2 of dsp0"; exit 1; }; \
+		$(PYTHON) tests/cases/swap_pins.py $(MECO_NETLIST) $(MECO_SWAPPED) $$1 $$2 $$3 $$4
 	$(call equivalence_inputs,$(MECO_SWAPPED),$(MECO_RTL_FILES),$(MECO_SYNTH),$(MECO_EQ_BAD_DIR),$(MECO_EQ_SPARES))
 	@cd $(MECO_EQ_BAD_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -o "Verdict: [A-Z-]*" run.log; \
