@@ -573,7 +573,12 @@ corners.
 The ``clk`` tree starts at the clock pin in the middle of the south edge. The
 macro clock pins hang on the register tree rather than on a tree of their
 own, so their arrival matches the flops around them. The core skew is at most
-80 ps, in the base and after the ECO. Clock gates sit in each reorder buffer,
+80 ps, in the base and after the ECO. The register file leaves and the spare
+leaves that the layout adds after the tree get drivers of their own, off the
+parent nets of the tree builder, each placed on the parent net or the one
+above it and sized so that its sinks arrive at the median arrival of the
+register clock pins. The spare leaves aim 15 ps ahead of it, since the ECO's
+moved flops make them later. Clock gates sit in each reorder buffer,
 in each queue's payload and in each write buffer, and their test enable is
 ``scan_en``. The ``ring_clk`` tree is small and stays near the east edge.
 
@@ -911,12 +916,8 @@ from the base: the same script on ``marb_1g``'s routed database, with
 map, frozen items and 5% limit, and the locked limits of
 ``signoff/marb_1g_eco.limits.toml``. The move loads the spare clock leaves
 with 846 flops, so ``marb_1g``'s core skew must leave room for it: at most
-65 ps at SS in ``marb_1g``, against 80 ps after the ECO. For that,
-``marb_1g``'s settings give the register file and spare leaves that the
-tree's hooks add drivers of their own, off the parent nets of the tree
-builder, each placed on the parent net or the one above it and sized so
-that its sinks arrive at the median arrival of the register clock pins,
-the spare leaves 15 ps ahead of it. The base's settings give them none.
+65 ps at SS in ``marb_1g``, against 80 ps after the ECO. The drivers of the
+added leaves (section Clocks and modes) keep it there.
 
 The register files are taken at 2.4 mW each for the drop (the base's 2.0 mW
 scaled with the clock). The workload must give 16.0 GB/s, one 128-bit read
