@@ -66,7 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=traffic",
-      "+test=order",
+      "+test=order,read_hold,rready_stall",
       "+test=priority",
       "+test=age",
       "+test=classes",

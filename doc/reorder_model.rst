@@ -293,13 +293,15 @@ the testbench.
 The checks were also seen to catch what they should. With the hub's free
 mask ignored, the pipeline model fails at once on a slot granted twice. With
 the read hold removed, it finds a due beat that loses the read port four
-times. In that trace (23 edges) the master holds ``rready`` low for most
-cycles, a beat of one ID waits through the stalls while older and fresher
-beats are read, and a read granted in the meantime into a freed slot adds the
-fourth loss. With the hold, the stalled cycles bring the waiting beat's counter
-to ``HOLD_WAIT``, so that read is not granted. Testbench: ``rready`` held low
-for longer than ``HOLD_WAIT`` cycles with beats due, then a check that no read
-of the port is granted until every due beat has been sent.
+times, in a trace of 49 edges in which the master stalls ``rready`` in some
+cycles, older and fresher beats are read ahead of the waiting beat, and reads
+granted into freed slots add the fourth loss. With the hold, the waiting
+beat's counter reaches ``HOLD_WAIT`` in the cycles in which the output stage
+has room, so those reads are not granted. Testbench: the ``read_hold`` case of
+the ``order`` run (a due backlog behind a fresh beat every cycle, and no read
+of the port granted until the backlog has been sent), and the
+``rready_stall`` case (a stall alone does not stop the port's reads before
+its slots are taken).
 
 What the models leave out
 -------------------------

@@ -1335,7 +1335,8 @@ arbitration rules where the order is free to vary with timing.
 Testbench runs
 ~~~~~~~~~~~~~~
 
-The testbench is self-checking and selects its run with ``+test=NAME``.
+The testbench is self-checking and selects its run with ``+test=NAME``, or
+with a comma-separated list of names, which run in turn after one reset.
 Sign-off runs it under Verilator. Its master and NoC models are reset with
 ``rst_n``. Every run checks the 6-cycle limit on each due beat that meets a
 ready R channel, and the 5-cycle limit on each request that finds its queue
@@ -1353,7 +1354,19 @@ empty, no competing head and a ready downstream port.
    * - ``order``
      - The reorder cases, including dsp0's A, B, C sequence above. A fresh
        stream of one ID with a backlog of another, checking that read hold
-       is taken after 32 cycles and that the backlog drains.
+       is taken after 32 cycles and that the backlog drains. ``rready`` held
+       low with beats due, checking that the port's reads are still granted
+       while it has free slots.
+   * - ``read_hold``
+     - On each port, a fresh stream of ID 2 returned in order and two reads
+       of ID 1 returned younger first. Once the younger read's backlog is
+       certain to have taken read hold, no read of the port may reach
+       ``dn_ar`` until its last beat has left, and reads resume within 16
+       cycles after that.
+   * - ``rready_stall``
+     - On each port, ``rready`` held low while 16 reads of distinct IDs are
+       issued. All 16 reach ``dn_ar``, a 17th waits for a free slot, and all
+       complete once ``rready`` rises.
    * - ``priority``
      - Table lookups at every fill level, pressure on each side of the
        threshold for display and camera ports, and the raised QoS.

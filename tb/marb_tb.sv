@@ -1214,8 +1214,8 @@ module marb_tb;
                                   random_range(0, 3));
     wait_quiet();
 
-    // rready held low with beats due: no read of the port is granted until
-    // every due beat has been sent
+    // rready held low with beats due: a stalled return is not backlog wait,
+    // so the port's reads are still granted while it has free slots
     noc_ordered(1);
     masters[3].rready_force_low = 1;
     issued = model.reads_issued;
@@ -1226,8 +1226,9 @@ module marb_tb;
     for (int id = 0; id < 2; id++)
       masters[3].read(6'(id), random_address(), 8, 4'($urandom));
     clocks(100);
-    if (model.reads_issued != issued + 4)
-      fail($sformatf("cam1 reads granted while rready held 32 due beats for %0d cycles", 160));
+    if (model.reads_issued != issued + 6)
+      fail($sformatf("cam1 granted %0d of 6 reads with rready held low and 12 slots free, expected all 6",
+                     model.reads_issued - issued));
     masters[3].rready_force_low = 0;
     wait_quiet();
 
@@ -1288,6 +1289,169 @@ module marb_tb;
     stop_traffic();
     set_ready(100, 100);
     wait_quiet();
+  endtask
+
+  // R beats of one ID and downstream reads of one port, for the read hold runs
+  int watch_port = -1;
+  logic [5:0] watch_id = 6'd0;
+  longint watch_beats[$];
+  longint watch_reads[$];
+  logic [7:0] watch_tag = 8'h00;
+  logic [8:0] watch_tag_arid = 9'h000;
+  longint watch_tag_dn_r = -1;
+
+  always @(posedge clk) begin
+    if (watch_port >= 0) begin
+      if (rvalid[watch_port] && rready[watch_port] && rid[watch_port] == watch_id)
+        watch_beats.push_back(cycle);
+      if (dn_arvalid && dn_arready && int'(dn_arid[8:6]) == watch_port) begin
+        watch_reads.push_back(cycle);
+        if (dn_araddr[39:32] == watch_tag)
+          watch_tag_arid = dn_arid;
+      end
+      if (dn_rvalid && dn_rready && dn_rid == watch_tag_arid && watch_tag_dn_r < 0)
+        watch_tag_dn_r = cycle;
+    end
+  end
+
+  task automatic watch(int port, logic [5:0] id, logic [7:0] tag = 8'h00);
+    watch_beats.delete();
+    watch_reads.delete();
+    watch_id = id;
+    watch_tag = tag;
+    // no port 7, so no read matches until the tag is seen
+    watch_tag_arid = 9'h1FF;
+    watch_tag_dn_r = -1;
+    watch_port = port;
+  endtask
+
+  function automatic int reads_between(longint first, longint last);
+    int count = 0;
+    foreach (watch_reads[index])
+      if (watch_reads[index] >= first && watch_reads[index] <= last)
+        count++;
+    return count;
+  endfunction
+
+  // A fresh stream of ID 2 on one port, returned in order 20 cycles after
+  // dn_ar, keeps a beat of the port on dn_r in every cycle. Of two reads of
+  // ID 1 the NoC returns the younger first, so once the older one has left
+  // the younger is a due backlog that loses the read port to the stream and
+  // takes read hold. From 40 cycles after it became due until its last beat
+  // has left, no read of the port may reach dn_ar.
+  task automatic read_hold_case(int port);
+    int waited = 0;
+    longint due_at;
+    longint certain_at;
+    longint first_at;
+    longint last_at;
+    longint stopped_at = -1;
+    longint resumed_at = -1;
+    int granted;
+    set_ready(100, 100);
+    noc_ordered(20);
+    watch(port, 6'd1, 8'hD2);
+    feeder_on = 1;
+    fork
+      read_feeder(port, 6'd2, 8'h00, 8);
+    join_none
+    clocks(60);
+
+    noc.hold(8'hD1);
+    masters[port].read(6'd1, random_address(8'hD1), 8, 4'($urandom));
+    masters[port].read(6'd1, random_address(8'hD2), 8, 4'($urandom));
+    while (watch_tag_dn_r < 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (watch_tag_dn_r < 0)
+      fail($sformatf("read_hold: the younger %s read of ID 1 never reached dn_r", port_name(port)));
+    noc.release_tag(8'hD1);
+
+    waited = 0;
+    while (watch_beats.size() < 16 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(40);
+    stop_feeder();
+    watch_port = -1;
+    if (watch_beats.size() < 16) begin
+      fail($sformatf("read_hold: %0d of the 16 %s beats of ID 1 left upstream; the backlog never drained",
+                     watch_beats.size(), port_name(port)));
+      wait_quiet();
+      return;
+    end
+
+    // the older read's last beat makes the younger read due
+    due_at = watch_beats[7];
+    certain_at = due_at + 40;
+    first_at = watch_beats[8];
+    last_at = watch_beats[15];
+    foreach (watch_reads[index]) begin
+      if (watch_reads[index] < certain_at)
+        stopped_at = watch_reads[index];
+      if (resumed_at < 0 && watch_reads[index] > last_at)
+        resumed_at = watch_reads[index];
+    end
+    granted = reads_between(certain_at, last_at - 1);
+    $display("read_hold: %s backlog due at %0d, reads until %0d, backlog out at %0d to %0d, reads again at %0d",
+             port_name(port), due_at, stopped_at, first_at, last_at, resumed_at);
+    if (first_at - due_at <= 40)
+      fail($sformatf("read_hold: the %s backlog waited %0d cycles, under the 40 that make read hold certain",
+                     port_name(port), first_at - due_at));
+    if (granted > 0)
+      fail($sformatf("read_hold: %0d %s reads reached dn_ar at cycles %0d to %0d with backlog due, expected none",
+                     granted, port_name(port), certain_at, last_at - 1));
+    if (resumed_at < 0 || resumed_at > last_at + 16)
+      fail($sformatf("read_hold: no %s read on dn_ar within 16 cycles of the backlog's last beat at cycle %0d",
+                     port_name(port), last_at));
+    wait_quiet();
+  endtask
+
+  task automatic test_read_hold();
+    for (int port = 0; port < PORTS; port++)
+      read_hold_case(port);
+  endtask
+
+  // A port holds rready low while it issues 16 eight-beat reads of distinct
+  // IDs, one every 30 cycles, which the NoC returns after 5 cycles. The
+  // stall is not backlog wait, so every read must be granted until the 16
+  // reorder slots are taken, and no further read after that.
+  task automatic rready_stall_case(int port);
+    int granted;
+    set_ready(100, 100);
+    noc_ordered(5);
+    masters[port].rready_force_low = 1;
+    clocks(4);
+    watch(port, 6'd0);
+    for (int id = 0; id < SLOTS; id++) begin
+      masters[port].read(6'(id), random_address(), 8, 4'($urandom));
+      clocks(30);
+    end
+    clocks(60);
+    granted = watch_reads.size();
+    if (granted != SLOTS)
+      fail($sformatf("rready_stall: %0d of %0d %s reads reached dn_ar with rready held low, expected all %0d",
+                     granted, SLOTS, port_name(port), SLOTS));
+
+    // every slot taken
+    masters[port].read(6'(SLOTS), random_address(), 8, 4'($urandom));
+    clocks(100);
+    if (granted == SLOTS && watch_reads.size() > granted)
+      fail($sformatf("rready_stall: a %s read reached dn_ar at cycle %0d with all %0d reorder slots taken",
+                     port_name(port), watch_reads[granted], granted));
+    masters[port].rready_force_low = 0;
+    wait_quiet();
+    watch_port = -1;
+    if (watch_reads.size() != SLOTS + 1)
+      fail($sformatf("rready_stall: %0d of %0d %s reads reached dn_ar once rready rose", watch_reads.size(),
+                     SLOTS + 1, port_name(port)));
+  endtask
+
+  task automatic test_rready_stall();
+    for (int port = 0; port < PORTS; port++)
+      rready_stall_case(port);
   endtask
 
   task automatic test_priority();
@@ -2192,21 +2356,36 @@ module marb_tb;
   endtask
 
   // Run
+  // +test names one test, or several separated by commas, which then run in
+  // turn after the same reset
 
   initial begin
-    string name;
+    string list;
+    string names[$];
+    int start;
     int seed_value;
+    real allowed_ns;
     build();
-    if (!$value$plusargs("test=%s", name))
-      name = "traffic";
-    test_name = name;
+    if (!$value$plusargs("test=%s", list))
+      list = "traffic";
+    start = 0;
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list.getc(position) == ",") begin
+        names.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+    test_name = list;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     void'($urandom(seed_value));
-    case (name)
-      "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
-      default: watchdog_ns = 80000.0;
-    endcase
+    allowed_ns = 0.0;
+    foreach (names[index])
+      case (names[index])
+        "workload", "grant_rate", "priority", "age": allowed_ns += 60000.0;
+        "read_hold", "rready_stall": allowed_ns += 20000.0;
+        default: allowed_ns += 80000.0;
+      endcase
+    watchdog_ns = allowed_ns;
 
     // Both resets at their minimum lengths. They start high so that each
     // has a falling edge to assert on.
@@ -2218,21 +2397,29 @@ module marb_tb;
     clocks(8);
     ring_clocks(4);
 
-    case (name)
-      "traffic": test_traffic();
-      "order": test_order();
-      "priority": test_priority();
-      "age": test_age();
-      "classes": test_classes();
-      "writes": test_writes();
-      "workload": test_workload();
-      "grant_rate": test_grant_rate();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "both_resets": test_both_resets();
-      "ring": test_ring();
-      default: fail($sformatf("no test named %s", name));
-    endcase
+    foreach (names[index]) begin
+      test_name = names[index];
+      if (index > 0)
+        wait_quiet();
+      case (names[index])
+        "traffic": test_traffic();
+        "order": test_order();
+        "read_hold": test_read_hold();
+        "rready_stall": test_rready_stall();
+        "priority": test_priority();
+        "age": test_age();
+        "classes": test_classes();
+        "writes": test_writes();
+        "workload": test_workload();
+        "grant_rate": test_grant_rate();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "both_resets": test_both_resets();
+        "ring": test_ring();
+        default: fail($sformatf("no test named %s", names[index]));
+      endcase
+    end
+    test_name = list;
     finish_test();
   end
 

@@ -1,5 +1,5 @@
 diff --git a/tb/marb_tb.sv b/tb/marb_tb.sv
-index cb425d4..47b188b 100644
+index c9576b3..2b9b1ff 100644
 --- a/tb/marb_tb.sv
 +++ b/tb/marb_tb.sv
 @@ -517,6 +517,23 @@ module marb_tb;
@@ -135,7 +135,7 @@ index cb425d4..47b188b 100644
      model.grant_log.delete();
      model.log_grants = 1;
      ring_write(class_limit_address(0), 16'h00FF);
-@@ -1264,11 +1331,14 @@ module marb_tb;
+@@ -1265,11 +1332,14 @@ module marb_tb;
      stop_feeder();
      wait_quiet();
  
@@ -154,7 +154,7 @@ index cb425d4..47b188b 100644
  
      // two reads of one ID in every ordered pair of slots
      slot_pairs();
-@@ -2191,6 +2261,289 @@ module marb_tb;
+@@ -2355,6 +2425,289 @@ module marb_tb;
      restore_registers();
    endtask
  
@@ -442,23 +442,23 @@ index cb425d4..47b188b 100644
 +  endtask
 +
    // Run
- 
-   initial begin
-@@ -2207,6 +2560,8 @@ module marb_tb;
-       "workload", "grant_rate", "priority", "age": watchdog_ns = 60000.0;
-       default: watchdog_ns = 80000.0;
-     endcase
+   // +test names one test, or several separated by commas, which then run in
+   // turn after the same reset
+@@ -2386,6 +2739,8 @@ module marb_tb;
+         default: allowed_ns += 80000.0;
+       endcase
+     watchdog_ns = allowed_ns;
 +    if ($test$plusargs("hysteresis"))
 +      watchdog_ns += 100000.0;
  
      // Both resets at their minimum lengths. They start high so that each
      // has a falling edge to assert on.
-@@ -2233,6 +2588,8 @@ module marb_tb;
-       "ring": test_ring();
-       default: fail($sformatf("no test named %s", name));
-     endcase
+@@ -2419,6 +2774,8 @@ module marb_tb;
+         default: fail($sformatf("no test named %s", names[index]));
+       endcase
+     end
 +    if ($test$plusargs("hysteresis"))
 +      test_hysteresis();
+     test_name = list;
      finish_test();
    end
- 
