@@ -20,17 +20,22 @@ puts [format "Slack %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
     [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
 
 # Port timing against the sourced SDC's
-# Each endpoint line of the two reports (required, arrival, slack) must
-# agree within 0.01 ps, the rounding of the reference times.
+# Each endpoint line of the two reports (required, arrival, slack), for a
+# rising and a falling start or end apart, must agree within 0.01 ps, the
+# rounding of the reference times.
 proc port_timing {text} {
     set found {}
+    set transition ""
     set group ""
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+/\S+) group (.*)$} $line -> check name]} {
+        if {[regexp {^transition (\S+)$} $line -> option]} {
+            set transition $option
+            set group ""
+        } elseif {[regexp {^(\S+/\S+) group (.*)$} $line -> check name]} {
             set group "$check $name"
-        } elseif {$group ne "" && [regexp {^(\S+) .*?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} \
+        } elseif {$transition ne "" && $group ne "" && [regexp {^(\S+) .*?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} \
                 $line -> endpoint required arrival slack]} {
-            dict set found "$group $endpoint" [list $required $arrival $slack]
+            dict set found "$transition $group $endpoint" [list $required $arrival $slack]
         } elseif {[regexp {\((MET|VIOLATED)\)$} $line]} {
             puts "FAIL standalone SDC: unread report line: $line"
             exit 1
@@ -39,16 +44,37 @@ proc port_timing {text} {
     return $found
 }
 
-with_output_to_variable text {
-    report_checks -path_delay min_max -from [all_inputs -no_clocks] -group_path_count 100000 \
+# The body runs in a scope of its own, so each report is written out.
+with_output_to_variable rise_from {
+    report_checks -path_delay min_max -rise_from [all_inputs -no_clocks] -group_path_count 100000 \
         -endpoint_path_count 1 -format end -digits 3
-    report_checks -path_delay min_max -to [all_outputs] -group_path_count 100000 \
+}
+with_output_to_variable fall_from {
+    report_checks -path_delay min_max -fall_from [all_inputs -no_clocks] -group_path_count 100000 \
         -endpoint_path_count 1 -format end -digits 3
+}
+with_output_to_variable rise_to {
+    report_checks -path_delay min_max -rise_to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 1 -format end -digits 3
+}
+with_output_to_variable fall_to {
+    report_checks -path_delay min_max -fall_to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 1 -format end -digits 3
+}
+set text ""
+foreach option {rise_from fall_from rise_to fall_to} {
+    append text "transition $option\n" [set $option] "\n"
 }
 set standalone [port_timing $text]
 set file [open $::env(MARB_PORT_REPORT)]
 set sourced [port_timing [read $file]]
 close $file
+foreach option {rise_from fall_from rise_to fall_to} {
+    if {![llength [dict keys $sourced "$option *"]]} {
+        puts "FAIL standalone SDC: the sourced SDC's report has no $option endpoint"
+        exit 1
+    }
+}
 set largest 0.0
 set differences {}
 dict for {key values} $sourced {
@@ -69,7 +95,7 @@ dict for {key values} $standalone {
         lappend differences "$key: not in the sourced SDC's report"
     }
 }
-puts [format "Port timing %s: %d endpoints from inputs or at outputs, standalone SDC within %.3f ps of the sourced one" \
+puts [format "Port timing %s: %d endpoint and transition pairs from inputs or at outputs, standalone SDC within %.3f ps of the sourced one" \
     $label [dict size $sourced] $largest]
 if {![dict size $sourced] || [llength $differences]} {
     puts "FAIL standalone SDC: [llength $differences] endpoints differ, [lrange $differences 0 4]"
