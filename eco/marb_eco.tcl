@@ -445,9 +445,11 @@ unlock $locked
 # so they go first and take the nearest spare with every picosecond that it
 # comes later than the earliest spare counted as 2 um. The output flops then
 # take the nearest spare with room. A leaf has room while it drives fewer
-# register pins than the fullest leaf of the base. Should no spare have
-# room, any leaf may serve.
-set leaf_limit [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 2 }]]
+# register pins than the fullest leaf of the base, and never more than 54,
+# since a spare leaf spreads its sinks along the band: with 64 its clock edge
+# reached 63 ps at SS, over the 60 ps that sign-off allows at TT, and with 54
+# it stays near 53 ps. Should no spare have room, any leaf may serve.
+set leaf_limit [expr {min(54, [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 2 }]])}]
 set loads [dict create]
 set leaf_places [dict create]
 set spares {}
