@@ -26,7 +26,8 @@ object by name, pin or position:
 
 #. The fill cells and the placement band that the base keeps along the
    north edge west of the notch are removed, and global routing starts in
-   incremental mode.
+   incremental mode. The spare cells are locked until the end, since the
+   repairs legalize their buffers by shifting placed neighbours.
 #. The 888 cam2 and cam3 pins go onto the north edge between 2 um from the
    west corner and 2 um from the notch, alternating between M5 and M7 on
    tracks clear of the straps' ends. They keep the base's order, so the
@@ -44,8 +45,10 @@ object by name, pin or position:
    of distance, since their short input paths need hold delay for every
    picosecond of clock. The output flops then take the nearest spare with
    room. A leaf has room while it drives fewer register pins than the
-   fullest leaf of the base. The scan connections are not touched, so every
-   chain keeps its order.
+   fullest leaf of the base, and never more than 54, since a spare leaf
+   spreads its sinks along the band and its clock edge must stay within
+   sign-off's 60 ps. The scan connections are not touched, so every chain
+   keeps its order.
 #. The moved flops' SE pins get scan enable leaves of their own, built as
    the base builds its tree: runs of at most 24 pins in tiles of 10 um,
    each buffer a copy of the nearest standing leaf on its parent net. A
