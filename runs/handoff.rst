@@ -4,6 +4,71 @@ Hand-off views of marb, marb_eco, marb_meco, marb_1g and marb_1g_eco
 ``make handoff`` builds the views that chip integration takes for each
 level, in ``build/handoff/LEVEL``, from the level's routed database.
 
+Layouts with the read-hold mend, working build
+----------------------------------------------
+
+The views of the five levels laid out with the read-hold mend
+(read_hold_layouts.rst) were written in the working build from the
+databases of their recorded sign-off runs. ``make -j2 handoff
+FLOW_THREADS=4 HANDOFF_THREADS=2`` first failed one read-back: on
+marb_1g_eco at FF the standalone SDC's port report showed the falling path
+from ``dsp1_rready`` to ``u_rob_dsp1.stage[0][140]/D`` and the sourced
+SDC's the rising one, both with 395.210 ps of slack, whose arrival and
+required times differ by 7.19 ps. The read-back now compares rising and
+falling starts and ends apart (``66f11d8``), and with it every read-back of
+the five levels passed, the standalone SDCs within 0.001 ps of the sourced
+ones on 24,384 endpoint and transition pairs in the functional mode.
+marb_1g_eco's views were written again after its ECO was built with the
+spare leaves held to 54 register pins (``make handoff-marb_1g_eco``), and
+``make handoff-bad`` then failed each read-back on its bad input, as it
+must (exit 0, 3 min 42 s; the standalone SDC with a shifted reference differed on 12,090 endpoint and transition pairs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hand-off netlist and SPEF)
+     - marb
+     - marb_eco
+     - marb_meco
+     - marb_1g
+     - marb_1g_eco
+   * - setup, func SS (ps)
+     - +32.4
+     - +17.7
+     - +18.5
+     - +36.0
+     - +6.1
+   * - hold, func FF (ps)
+     - +12.6
+     - +1.0
+     - +1.0
+     - +14.5
+     - +13.4
+   * - setup, shift SS (ps)
+     - +868.9
+     - +868.9
+     - +868.0
+     - +668.0
+     - +665.7
+   * - hold, shift FF (ps)
+     - +13.3
+     - +1.0
+     - +1.0
+     - +14.5
+     - +13.4
+   * - flat hold against alone, endpoints inside the block
+     - 52,598, within 0.0 ps
+     - 52,598, within 0.0 ps
+     - 52,610, within 0.0 ps
+     - 52,598, within 0.0 ps
+     - 52,598, within 0.0 ps
+
+These are OpenSTA's figures on the views, with the layout tool's
+extraction; sign-off's stand in read_hold_layouts.rst. marb_meco's change
+record: 470 nets routed again, segments changed on M1 to M7 and vias
+``VIA12`` to ``VIA67`` only, and 275 of the 1,768 spare gates and flops
+used for the logic (``marb_meco_change.txt``).
+
 Release 1.3, release run
 ------------------------
 
