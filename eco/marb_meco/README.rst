@@ -106,14 +106,10 @@ from ``MECO_NETLIST``.
 Results
 -------
 
-The bench figures come from ``signoff run signoff/marb_meco.toml --only
-lock,design,bench --out build/signoff/m108_strict -j 2`` at ``f68164c``, and
-the coverage and mutant figures from ``signoff run signoff/marb_meco.toml
---only lock,design,bench,coverage,mutants --out build/signoff/m108_mut -j 2``
-at ``3400e15``, both on the patched copy. The bench of ``f68164c`` differs
-from that of ``3400e15`` only by the slot check of the read-hold cases, which
-adds a failure and changes no stimulus, so coverage and mutants were not run
-again. The layout checks of marb_meco stand in the top-level README.
+The figures come from marb_meco's recorded sign-off run of the layouts with
+the read-hold mend (``make signoff-marb_meco`` at ``dece000``,
+runs/read_hold_layouts.rst), on the patched copy. The layout checks of
+marb_meco stand in the top-level README.
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +119,10 @@ again. The layout checks of marb_meco stand in the top-level README.
      - Result
    * - bench
      - every run passes
-     - 12 of 12 runs, 14.9 s of simulation in all
+     - 12 of 12 runs
    * - coverage
      - 90% of lines and branches
-     - 100% of 709 lines, 99.67% of 305 branches (the ring station's
+     - 100% of 710 lines, 99.67% of 305 branches (the ring station's
        wait for an earlier acknowledge to fall is not reached, as in 1.0)
    * - mutants, all
      - 26 of 30
@@ -150,16 +146,12 @@ reads 0 either way. ``make version-bits`` proves that for every select
 value, and ``make version-bits-bad`` must find the difference on a bit tied
 high.
 
-Mutant 108 sticks the not-picked term of one slot's wait count in cam0's
-reorder buffer at 0 (slot 6, since a mutant changes one bit), so a due
-backlog in that slot never brings read hold, while the other fifteen slots
-still do. The order run's earlier read-hold case on cam0 put the backlog in
-slot 1 only, so it could not see the mutant, though it fails a copy of
-cam0's buffer with the term stuck in every slot. The slot sweep catches the
-mutant in the order run at cam0's slot 6, where a read is granted after the
-backlog has waited 54 cycles. The mutant run's ``mutants/runs/108.log.cmd``
-repeats that run, which then ends in BENCH FAIL, and the same command
-without the mutant's number ends in BENCH PASS.
+The slot sweep puts a due backlog in each of the 96 reorder slots in turn
+and fails when a read of the port is granted before the backlog has been
+sent. The read-hold mutant of the mended RTL, 107 (``'!read_pick[s]'``
+inverted in the wait of one slot of dsp1's reorder buffer), is caught by
+the order run, which on every level now also holds the ``read_hold`` and
+``rready_stall`` cases.
 
 The slot check was seen to fail once, on a scratch copy of the patched
 bench that was not committed. In that copy the case for cam0's slot 6 put
