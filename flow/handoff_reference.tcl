@@ -48,29 +48,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 close $times
 
 # Port timing with the sourced SDC, which the standalone one must reproduce
-# Rise and fall are reported apart, since a rising and a falling path to one
-# endpoint can tie within the report's rounding, and either may be shown.
-# The body runs in a scope of its own, so each report is written out.
-with_output_to_variable rise_from {
-    report_checks -path_delay min_max -rise_from [all_inputs -no_clocks] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable fall_from {
-    report_checks -path_delay min_max -fall_from [all_inputs -no_clocks] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable rise_to {
-    report_checks -path_delay min_max -rise_to [all_outputs] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable fall_to {
-    report_checks -path_delay min_max -fall_to [all_outputs] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-set text ""
-foreach option {rise_from fall_from rise_to fall_to} {
-    append text "transition $option\n" [set $option] "\n"
-}
+source [file join [file dirname [info script]] port_report.tcl]
 set report [open $::env(MARB_PORT_REPORT) w]
-puts $report $text
+puts $report $port_text
 close $report

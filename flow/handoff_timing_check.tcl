@@ -44,28 +44,8 @@ proc port_timing {text} {
     return $found
 }
 
-# The body runs in a scope of its own, so each report is written out.
-with_output_to_variable rise_from {
-    report_checks -path_delay min_max -rise_from [all_inputs -no_clocks] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable fall_from {
-    report_checks -path_delay min_max -fall_from [all_inputs -no_clocks] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable rise_to {
-    report_checks -path_delay min_max -rise_to [all_outputs] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-with_output_to_variable fall_to {
-    report_checks -path_delay min_max -fall_to [all_outputs] -group_path_count 100000 \
-        -endpoint_path_count 1 -format end -digits 3
-}
-set text ""
-foreach option {rise_from fall_from rise_to fall_to} {
-    append text "transition $option\n" [set $option] "\n"
-}
-set standalone [port_timing $text]
+source [file join [file dirname [info script]] port_report.tcl]
+set standalone [port_timing $port_text]
 set file [open $::env(MARB_PORT_REPORT)]
 set sourced [port_timing [read $file]]
 close $file
