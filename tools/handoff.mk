@@ -114,7 +114,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func,$(2)),$(HANDOFF_DIR)/$
 # standalone SDC of that corner gets their times as numbers.
 $(HANDOFF_DIR)/$(1)/work/reference_$(2)_$(3).txt $(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).rpt &: \
 		$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-		$(HANDOFF_DIR)/$(1)/work/sourced_$(2).sdc flow/handoff_reference.tcl
+		$(HANDOFF_DIR)/$(1)/work/sourced_$(2).sdc flow/handoff_reference.tcl flow/port_report.tcl
 	MARB_LIBS='$$(handoff_libs_$(3))' MARB_VERILOG=$(HANDOFF_DIR)/$(1)/$(1).v MARB_DESIGN=$$($(1)_DESIGN) \
 		MARB_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef MARB_SDC=$(HANDOFF_DIR)/$(1)/work/sourced_$(2).sdc \
 		MARB_TIMES=$(HANDOFF_DIR)/$(1)/work/reference_$(2)_$(3).txt \
@@ -132,7 +132,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $$$$($(1)_SDC_$(2)) $(HANDOFF_SDC_SOURCE
 $(HANDOFF_DIR)/$(1)/logs/timing_check_$(2)_$(3).pass: $(HANDOFF_DIR)/$(1)/$(1).v \
 		$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
 		$(HANDOFF_DIR)/$(1)/work/ports_$(2)_$(3).rpt \
-		$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib flow/handoff_timing_check.tcl
+		$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).lib flow/handoff_timing_check.tcl flow/port_report.tcl
 	@rm -f $$@
 	MARB_LIBS='$$(handoff_libs_$(3))' MARB_VERILOG=$(HANDOFF_DIR)/$(1)/$(1).v MARB_DESIGN=$$($(1)_DESIGN) \
 		MARB_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef MARB_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
