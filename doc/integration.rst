@@ -58,6 +58,14 @@ Revisions
      - 500 ps
      - ``0x0100``
 
+Every level is now laid out on the RTL with the reorder buffer's read-hold
+mend (the interface document, section Read return): a port in read hold
+gets no read grant until its backlog is gone, and ``rready`` held low no
+longer puts it into read hold. The pins, outline, supply feed array and
+``VERSION`` of each level are unchanged, but its cells, scan chain order,
+clock tree and timing are new, so its views replace those of release 1.3
+and must not be mixed with them.
+
 Release 1.1 is built on a revised base, which adds spare cells, cut points
 where a later change can join the logic, and ``VERSION`` bits that a change
 in metal can tie the other way. The revised base keeps release 1.0's
@@ -85,9 +93,9 @@ from spare cells that the base already holds, and ``VERSION`` bit 0 is
 moved from its tie-low cell to its tie-high cell.
 
 ``make handoff`` compares the routed DEFs of the two revisions and writes
-the result with the views (``marb_meco_change.txt``). In the hand-off run
-of release 1.1's databases (runs/handoff.rst, release run) the change
-routed 449 signal nets again, with changed
+the result with the views (``marb_meco_change.txt``). In the hand-off of
+the layouts with the read-hold mend (runs/handoff.rst) the change routed
+470 signal nets again, with changed
 segments on M1 to M7 and changed vias from V1 to V6 (``VIA12`` to
 ``VIA67`` in the DEF):
 
@@ -416,9 +424,9 @@ power, test) must keep them, because a later revision will rely on them.
 The gates and ties are dont_touch in the block's own database for the
 same reason. A spare flop shifts like any other flop and captures 0.
 
-``marb_meco`` uses 259 of the 1,768 spare gates and flops for its logic,
-among them twelve flops for the new H fields, and 15 spare buffers as
-repeaters on long patch nets, and leaves 1,494 free. A spare flop that
+``marb_meco`` uses 275 of the 1,768 spare gates and flops for its logic,
+among them twelve flops for the new H fields, and 21 spare buffers as
+repeaters on long patch nets, and leaves 1,472 free. A spare flop that
 a change uses keeps its place in its scan chain. Another metal-only change
 may use the free spares. The chip then takes new metal masks, as above, and
 new netlist, SPEF and timing models, while the abstract stays the same.
@@ -501,8 +509,9 @@ ports' handshakes and drives ``clk`` through the same buffer that the
 block's constraints take. There the hold slack of each of the 52,598
 register-to-register endpoints inside the block (52,610 in marb_meco)
 moved by at most 0.1 ps against the block timed alone, and the worst
-stayed +11.6 ps for marb and +9.2 ps for marb_eco and marb_meco on the
-hand-off parasitics (runs/handoff.rst). That top has no wire of its own on
+stayed +12.6 ps for marb and +1.0 ps for marb_eco and marb_meco on the
+hand-off parasitics of the layouts with the read-hold mend
+(runs/handoff.rst). That top has no wire of its own on
 the clock, so a chip whose tree reaches ``clk`` with another slew has not
 been tried. marb_eco and marb_meco have the smaller hold margin, so their
 hold is best checked flat in the chip.
@@ -660,19 +669,16 @@ downstream flops get no useful skew, and it keeps the north band, the spare
 clock leaves and 150 ps of slack at the cam2 and cam3 port flops, each
 described in the specification, section ECO provisions.
 
-Release 1.3 lays ``marb_1g`` out again from the same RTL, so that the ECO
-fits its clock window: the register file and spare clock leaves that the
-layout adds get drivers of their own, and the core skew at SS went from
-75.8 to 62.7 ps (``runs/marb_1g_layout.rst``). Release 1.3's ``marb_1g``
-replaces release 1.2's, as release 1.1's base replaced release 1.0's; its
-pins, outline and function are the same, but its cells, clock tree and
-timing are not, so its views must not be mixed with release 1.2's.
+``marb_1g``'s register file and spare clock leaves have drivers of their
+own, as every level's do (the specification, section Clocks and modes), so
+that its core skew leaves the ECO room: 55.1 ps at SS against the 65
+ps that the ECO may start from.
 
-The figures below come from ``marb_1g``'s recorded sign-off run of release
-1.3 (the layout of commit ``ed2078a``), on the workload at TT. The drop
-analysis takes 2.4 mW for each register file, the specification's 2.0 mW
-at 850 MHz scaled with the clock, so the power and the drop are estimates
-in the same way as the base's.
+The figures below come from ``marb_1g``'s recorded sign-off run of the
+layouts with the read-hold mend (runs/read_hold_layouts.rst), on the
+workload at TT. The drop analysis takes 2.4 mW for each register file, the
+specification's 2.0 mW at 850 MHz scaled with the clock, so the power and
+the drop are estimates in the same way as the base's.
 
 .. list-table::
    :header-rows: 1
@@ -681,16 +687,16 @@ in the same way as the base's.
      - ``marb_1g``
      - Limit
    * - power on the workload, TT
-     - 125.0 mW
+     - 125.8 mW
      -
    * - of which leakage
-     - 1.59 mW
+     - 1.58 mW
      -
    * - SLVT cells
-     - 1.97% (1,969 of 99,770 cells)
+     - 0.53% of 99,831 cells (533)
      - 28%
    * - core skew, SS / FF
-     - 62.7 / 42.2 ps
+     - 55.1 / 40.5 ps
      - 80 ps
 
 The 1.0 GHz part on the reworked floorplan
@@ -729,10 +735,10 @@ uncertainties of ``marb_1g``, and the ports keep these budgets:
      - 2.25 ns (45%)
 
 The scan ports, the reset bounds and the shift mode are ``marb_1g``'s.
-The figures below come from ``marb_1g_eco``'s recorded sign-off run (commit
-``cef34f9``'s layout and script, recorded at ``909515b``), on the workload
-at TT, with 2.4 mW for each register file as for ``marb_1g``, and from the
-ECO's own checks.
+The figures below come from ``marb_1g_eco``'s recorded sign-off run of the
+layouts with the read-hold mend (runs/read_hold_layouts.rst), on the
+workload at TT, with 2.4 mW for each register file as for ``marb_1g``, and
+from the ECO's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -741,28 +747,28 @@ ECO's own checks.
      - ``marb_1g_eco``
      - Limit
    * - power on the workload, TT
-     - 125.4 mW
+     - 126.2 mW
      -
    * - of which leakage
-     - 1.60 mW
+     - 1.58 mW
      -
    * - core skew, SS / FF, both modes
-     - 63.0 / 45.7 ps
+     - 66.6 / 45.8 ps
      - 80 ps
    * - cells added and moved by the ECO
-     - 2,066 added and 2,138 moved, 4.21% of ``marb_1g``'s 99,782
+     - 1,833 added and 2,176 moved, 4.02% of ``marb_1g``'s 99,843
      - 5%
    * - of the added, hold delay cells
-     - 1,529
+     - 1,286
      -
    * - setup at SS / hold at FF
-     - +12.4 / +13.0 ps
+     - +0.4 ps / +12.7 ps
      - 0 ps, after 35 and 8 ps of uncertainty
    * - downstream margin at 500 ps
-     - +64.3 ps
+     - +42.3 ps
      -
    * - SLVT cells
-     - 2.3% (2,307 of 100,386 cells)
+     - 0.9% of 100,039 cells (911)
      - 28%
    * - static drop, VDD / VSS
      - 2.36% / 1.93%
@@ -770,9 +776,10 @@ ECO's own checks.
 
 ``marb_1g``'s 1,992 spare cells are all present, free and unmoved in
 ``marb_1g_eco``, so a metal-only revision of the 1 GHz part stays possible.
-The thinnest figure is setup: the worst path runs from ``cam2_rready``,
-now on the north edge, through the read-ready fan-out that stays in the old
-band, to a moved reorder output stage.
+The thinnest figure is setup, +0.4 ps: the worst path runs from
+``cam2_rready``, now on the north edge, through the read-ready fan-out that
+stays in the old band, to a moved reorder output stage.
+
 Rebuilding the views
 --------------------
 

@@ -10,10 +10,10 @@ markers on the routed database, area the standard cells and macros in um2,
 and cells the placed instances without fill and taps. The routed layout of
 the last run of marb is in marb_routed.png (``make picture-routed``), its placement
 by unit in marb_units.png (``flow/unit_picture.py``), marb_1g's routed
-layout in marb_1g_routed.png (``make 1g-picture-routed``, release 1.3's
-layout), marb_1g_eco's in marb_1g_eco_routed.png (``make 1g-eco-picture``
-in release 1.3's release run, with the 888 moved pins on the north edge
-west of the notch), and the figures of
+layout in marb_1g_routed.png (``make 1g-picture-routed``), marb_1g_eco's
+in marb_1g_eco_routed.png (``make 1g-eco-picture``, with the 888 moved
+pins on the north edge west of the notch), all of the layouts with the
+read-hold mend, and the figures of
 the last whole sign-off of each level in signoff.csv, which
 ``signoff run --record`` writes.
 
@@ -536,6 +536,86 @@ where each one's old name had the equivalence checker's name in place of
      - 16,534
      - 100,386
      - 2
+   * - read_hold_layouts.rst (build 1, marb_eco on the mended RTL, ``566aed6``)
+     - ECO, own checks: skew 84.7 ps at SS, over 80
+     - +12.1
+     - 0
+     - +7.1
+     -
+     -
+     -
+     -
+     - 2
+   * - read_hold_layouts.rst (build 2, leaf drivers in the base, ``f1f8fda``)
+     - ECO, own checks: a spare moved by the ECO's repair
+     - +7.5
+     - 0
+     - +3.3
+     -
+     -
+     -
+     -
+     - 2
+   * - read_hold_layouts.rst (marb, recorded at ``dece000``)
+     - GDS, own checks, SIGNOFF PASS, recorded
+     - +37.5
+     - 0
+     - +12.4
+     -
+     - 0 (sign-off)
+     - 16,401
+     - 98,982 (1,992 spares)
+     - 2
+   * - read_hold_layouts.rst (marb_eco, recorded at ``dece000``)
+     - ECO, own checks, SIGNOFF PASS, recorded
+     - +15.9
+     - 0
+     - +1.7
+     -
+     - 0 (sign-off)
+     - 16,461
+     - 99,216 (1,992 spares, none used)
+     - 2
+   * - read_hold_layouts.rst (marb_meco, recorded at ``dece000``)
+     - metal-only ECO, own checks, SIGNOFF PASS, recorded
+     - +16.4
+     - 0
+     - +1.7
+     -
+     - 0 (sign-off)
+     - 16,461
+     - 99,216 (296 spares used)
+     - 2
+   * - read_hold_layouts.rst (marb_1g, recorded at ``dece000``)
+     - GDS, own checks, SIGNOFF PASS, recorded
+     - +46.1
+     - 0
+     - +13.0
+     -
+     - 0 (sign-off)
+     - 16,547
+     - 99,831 (1,992 spares)
+     - 2
+   * - read_hold_layouts.rst (marb_1g_eco, spare leaves up to 64, ``dece000``)
+     - ECO, own checks, SIGNOFF FAIL on clock slew at TT (60.658 ps)
+     - +13.7
+     - 0
+     - +7.3
+     -
+     - 0 (sign-off)
+     - 16,600
+     - 100,040 (1,992 spares, none used)
+     - 2
+   * - read_hold_layouts.rst (marb_1g_eco, spare leaves up to 54, ``6e433e7``)
+     - ECO, own checks, SIGNOFF PASS, recorded
+     - +0.4
+     - 0
+     - +12.7
+     -
+     - 0 (sign-off)
+     - 16,599
+     - 100,039 (1,992 spares, none used)
+     - 2
 
 Checks of every landing
 -----------------------
@@ -557,7 +637,11 @@ fail), and the request queue's state search (and a caught mutant, which it
 must find). CI calls it from ``.ci/run``. It ends with a line
 ``N passed, N failed``. In a clean clone of ``c6c98e4`` with an empty HOME,
 ``.ci/run`` passed all 19 steps in 9 min 19 s, beside two sign-off runs of
-release 1.3's release run of ``e16b999``; the longest chains were marb's
+release 1.3's release run of ``e16b999``; in a clean clone of ``dece000``,
+with the bad case of the placed-stage checks added, it passed all 20 steps
+in 13 min 40 s beside two sign-off runs, the longest chains being the
+sign-off command's checks of marb, marb_1g and marb_meco (621, 629 and
+635 s). In the run of ``c6c98e4`` the longest chains were marb's
 bench, coverage and mutants (497 s), marb_1g's (495 s) and marb_meco's
 with its early sign-off (429 and 130 s). In a clean clone of ``909515b``
 it had passed the same 19 steps in 8 min 44 s; the longest chain was marb_meco's bench, coverage and

@@ -1,53 +1,45 @@
 Open items
 ==========
 
-Release 1.3 is signed off at ``e16b999``: one ``make release`` in a clean
-clone with an empty build folder built all five levels in 10 min 40 s,
-every final DEF equal to its record's, and gave SIGNOFF PASS for marb,
-marb_eco, marb_meco, marb_1g and marb_1g_eco under the release bars, with
-every own check passing and every record item matching, in 3 h 10 min
-(runs/release13.rst). The hand-off views of all five levels come from that
-run's databases (runs/handoff.rst). There is no signoff/pending file. CI
-(``.ci/run``) in a clean clone of ``c6c98e4`` with an empty HOME passed 19
-of 19 steps in 9 min 19 s. What stays open, and the weaknesses that the
-runs show:
+Release 1.3 is signed off at ``e16b999`` (runs/release13.rst), with the
+old read hold. The reorder buffer's read-hold mend changed the RTL of every
+level, and all five were laid out again and signed off in recorded runs of
+``make signoff-LEVEL`` (runs/read_hold_layouts.rst), every own check
+passing. There is no signoff/pending file. CI (``.ci/run``) in a clean
+clone of ``dece000`` with an empty HOME passed 20 of 20 steps in 13 min 40
+s. What stays open, and the weaknesses that the runs show:
 
-* marb_1g_eco passes with +12.4 ps of setup at SS, on ``cam2_rready`` to a
-  moved cam2 reorder output stage: the ready pins now stand on the north
-  edge while the fan-out's first stages stay in the old band, and the ECO
-  may not move them (the spare leaves have no room for them). Its display
-  ports fell from +83.3 to +15.9 ps by the router's timing, since the
-  ECO's hold repair put a 137 ps delay cell into ``dsp0_rready``'s fan-out,
-  on a path whose base hold was +15.9 ps at FF. ``make 1g-eco-hold-trace``
-  traced why: the router's hold repair also pads paths that meet its margin
-  narrowly, and 416 of marb_1g_eco's 1,529 delay cells (143 of marb_eco's
-  1,111) went in front of loads that had 8 to 25 ps of hold before it. A
-  trial with the repair held to the paths that miss (not committed, not
-  signed off) gave 951 delay cells, 3.62% changed, setup +13.7 ps and the
-  display ports +79.4 ps by the router's timing, with hold +6.8 ps at FF;
-  the released ECOs keep the padding. Hold is +13.0 ps at FF in both modes,
-  and 4.21% of marb_1g's cells were added or moved (runs/marb_1g_eco.rst).
-* Release 1.3's marb_1g has +2.5 ps of hold at FF (+7.1 ps in release
-  1.2's layout), on ``cam3_wdata[95]`` to its capture flop, which the ECO
-  moves; its setup rose from +37.5 to +71.7 ps (runs/marb_1g_layout.rst).
+* No ``make release`` run has been made of the layouts with the read-hold
+  mend, so no run under the release bars stands for them, and the hand-off
+  views come from the working build's databases (runs/handoff.rst).
+* marb_1g_eco passes with +0.4 ps of setup at SS, on ``cam2_rready`` on the
+  north edge through the read-ready fan-out, which stays in the old band, to
+  a moved cam2 reorder output stage, and +12.7 ps of hold at FF. The router
+  gave +5.3 ps on the same layout. A repair of that path on the routed
+  database was not tried in this round.
+* marb_eco and marb_meco pass with thin margins: +15.9 and +16.4 ps of setup
+  at SS, +1.7 ps of hold at FF. The worst setup paths run from
+  ``cam3_rready`` through the read-ready fan-out to a moved cam3 reorder
+  output stage, and the worst hold path is a scan link between two of
+  cam2's write input flops, which the ECO moves to the band
+  (runs/read_hold_layouts.rst).
+* The ECO's hold repair also pads paths that meet its 5 ps margin narrowly:
+  154 of marb_1g_eco's 1,286 delay cells and 466 of marb_eco's 1,583 went
+  in front of loads that had met it (``make 1g-eco-hold-trace``, ``make
+  eco-hold-trace``). A trial on release 1.3's marb_1g_eco with the repair
+  held to the paths that miss gave 3.62% changed instead of 4.21%
+  (runs/marb_1g_eco.rst); the ECO script keeps the padding.
+* Closed with the new layouts: release 1.3's marb_1g had +2.5 ps of hold
+  at FF, and marb_1g now has +13.0 ps; marb_meco's record was release
+  1.1's, and it now has a recorded run of its own
+  (runs/read_hold_layouts.rst).
 * Sign-off's own core skew figure differs from the project's skew check:
   78.0 ps against the own check's 89.9 ps on the ECO's trial, and 46.1 ps
   against 62.7 ps on release 1.3's marb_1g. The own check, which counts
   every register and register file clock pin of ``clk``, is the one that
   the 80 ps limit and the 65 ps budget are held to (runs/marb_1g_eco.rst).
-* marb_meco's record is release 1.1's; three sign-off runs side by side do
-  not fit in memory, so it was not recorded again beside the release run.
-  Its layout is the same file byte for byte, and its run under the release
-  bars matched every recorded figure.
-* The locked limits of marb_eco and marb_meco now hold the downstream
-  port at 588 ps, the requirement's budget after the ECO, where they kept
-  the base's 470 ps as a floor before. Their constraints already used
-  588 ps, so no layout changed, and their sign-off runs under the release
-  bars judge them against it. That open item is closed.
-* Closed in release 1.3: release 1.2's marb_1g had 75.8 ps of core skew
-  at SS of the 80 ps allowed, and the ECO of the 1 GHz part was not part
-  of release 1.2. The trial of that ECO on it gave 89.9 ps; release 1.3's
-  marb_1g has 62.7 ps, and marb_1g_eco 63.0 ps (runs/marb_1g_eco.rst).
+  On marb_eco laid out with the read-hold mend sign-off gives 67.2 ps
+  against the own check's 73.5 ps.
 * The first layout of marb_1g failed sign-off's equivalence on eight
   registers: the scan restitch moved a buffer that a placement repair had
   shared between a scan output and functional loads. The restitch is
@@ -59,11 +51,6 @@ runs show:
   flow/cts_finish.tcl. marb_1g runs the shared flow scripts and needed no
   walk of its own, so it adds no third copy; the two released copies stay,
   since merging them changes released scripts.
-* marb_eco and marb_meco keep thin setup and hold margins: +17.3 and
-  +14.9 ps at SS, +9.0 and +8.2 ps at FF. The worst setup
-  paths run from a camera input through logic to a port flop, which lies
-  outside the 150 ps provision of the cam2 and cam3 port flops (a
-  register-to-register rule).
 * The register file has only a typical timing view, and its power is
   Liberty's at the workload plus the specification's 2.0 mW (2.4 mW for
   marb_1g), so paths through it and the drop figures are estimates.
@@ -78,16 +65,14 @@ runs show:
   a flop, so the flow's repairs size them or swap their threshold like any
   other flop; 216 of the 218 end as RVT ``SDFHx1`` where the plan makes
   them LVT. A patch takes a spare flop as it stands.
-* The unpatched bench, which marb, marb_eco, marb_1g and marb_1g_eco run,
-  tests read hold on dsp0 and on each reorder slot of cam1 only, so a fault in one
-  slot of another port would pass it; such a fault survives as mutant 108
-  (``u_rob_cam0.unread_due``, one slot of cam0 that never brings read
-  hold) in marb's, marb_1g's and marb_1g_eco's runs. The patched bench of marb_meco tests
-  read hold in each of the 96 slots of the six ports, fails when a case
-  misses its slot, and catches 108 (eco/marb_meco/README.rst). The
-  testbench is locked for release 1.2, so that the function cannot drift
-  while marb_1g's timing is closed, and the slot sweep reaches the base's
-  bench only when a later functional release renews the lock.
+* The ``read_hold`` case of every level's bench puts the backlog in the
+  reorder slot that allocation gives it, one slot of each port; the slot
+  sweep over all 96 slots stands only in marb_meco's patched bench
+  (eco/marb_meco/README.rst). The read-hold mutant of the mended RTL (107,
+  the not-picked term of one slot's wait in dsp1's reorder buffer) is caught
+  on every level. The three survivors, 0, 11 and 20, are the request
+  queue's two, which ``make queue-states`` proves, and a select of a
+  ``VERSION`` bit tied low, which ``make version-bits`` proves.
 * In a four-state simulation of the RTL, every port's ``bvalid`` and what
   follows from it go unknown when the NoC drives ``dn_bid`` unknown while
   ``dn_bvalid`` is low, as the AXI4 rules allow: the south-edge unit routes
@@ -114,4 +99,6 @@ runs show:
 The RTL of the 1.0 function was frozen at commit ``5da0be0``. Release 1.1
 changed it structurally at ``fdab7da`` (cut points and metal-programmable
 VERSION bits, which the equivalence checks prove keep the 1.0 function),
-and the 1.1 function stands only in the patches of eco/marb_meco/.
+and the 1.1 function stands only in the patches of eco/marb_meco/. The
+read-hold mend (``566aed6``) changed the reorder buffer's function in every
+level.
