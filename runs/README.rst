@@ -641,7 +641,7 @@ release 1.3's release run of ``e16b999``; in a clean clone of ``dece000``,
 with the bad case of the placed-stage checks added, it passed all 20 steps
 in 13 min 40 s beside two sign-off runs, the longest chains being the
 sign-off command's checks of marb, marb_1g and marb_meco (621, 629 and
-635 s). In the run of ``c6c98e4`` the longest chains were marb's
+635 s), and in a clean clone of ``a472129`` in 10 min 2 s. In the run of ``c6c98e4`` the longest chains were marb's
 bench, coverage and mutants (497 s), marb_1g's (495 s) and marb_meco's
 with its early sign-off (429 and 130 s). In a clean clone of ``909515b``
 it had passed the same 19 steps in 8 min 44 s; the longest chain was marb_meco's bench, coverage and

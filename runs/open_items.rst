@@ -6,7 +6,7 @@ old read hold. The reorder buffer's read-hold mend changed the RTL of every
 level, and all five were laid out again and signed off in recorded runs of
 ``make signoff-LEVEL`` (runs/read_hold_layouts.rst), every own check
 passing. There is no signoff/pending file. CI (``.ci/run``) in a clean
-clone of ``dece000`` with an empty HOME passed 20 of 20 steps in 13 min 40
+clone of ``a472129`` with an empty HOME passed 20 of 20 steps in 10 min 2
 s. What stays open, and the weaknesses that the runs show:
 
 * No ``make release`` run has been made of the layouts with the read-hold

@@ -205,6 +205,8 @@ placed-stage checks fail on a copy of the placed base with an unclocked
 spare flop (``CI FAIL: 1 unclocked register/latch pin``). The longest
 chains were the sign-off command's lock, design, bench, coverage and mutant
 checks of marb, marb_1g and marb_meco's patched copy (621, 629 and 635 s).
+In a clean clone of ``a472129``, which holds these records, it passed 20 of
+20 steps in 10 min 2 s with the machine otherwise idle.
 
 Not run
 -------
