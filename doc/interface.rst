@@ -312,7 +312,7 @@ change completes even under constant traffic, and every completion is
 credited to the class that its grant was counted in. With W the edge at
 which the write lands, as for ``PRESSURE``, the queue gets no grant after
 edge W + 1. Its head can be granted again from edge c + 5, where c is the
-edge of its last completion, or from W + 3 if it had nothing outstanding.
+edge of its last completion, or from W + 3, whichever is later.
 Reading ``QUEUE_CLASS`` returns the requested class at once.
 
 Write path
